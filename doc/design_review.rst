@@ -1,0 +1,134 @@
+Westbury-BCI design review
+==========================
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below was worked through as a concrete case, and the plan
+was corrected where the case failed. The last column names the bench
+run, assertion or layout run that covers the case. Bench runs are the
+``+test=`` runs of ``tb/westbury_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1
+     - A global component count sampled at issue gives queued groups of
+       the old triangle the new C; with 16 groups of C = 13 queued and C
+       changed to 4, 120 pixels lose nine components and ``attr_last``
+       moves.
+     - serious
+     - C is kept for each slot and updated when the write lands.
+     - ``test=mixed`` (triangles of different C back to back)
+   * - R2
+     - A one-entry setup stage with a registered empty flag takes a
+       write only every other clock, so one-group triangles reach 0.25
+       pixel per clock.
+     - serious
+     - Two-entry stage, one write per clock.
+     - ``test=mixed``, assertion on back-to-back setup writes
+   * - R3
+     - Blocking writes for a whole set while any group of that set is in
+       flight limits one- and two-group triangles at C = 13 to 0.22 to
+       0.38 pixel per clock.
+     - serious
+     - Ownership for each slot; a write lands in any clock in which the
+       feeder does not read its set.
+     - ``test=mixed`` (one- and two-group triangles alternating sets,
+       interval measured)
+   * - R4
+     - 740 ps of logic a stage leaves out OCV and the scan flop, so every
+       FMA stage misses by 20 to 60 ps.
+     - serious
+     - About 680 ps of logic a stage; five FMA stages; D is a constant
+       shared by feeder and tile.
+     - placed timing at SS with scan flops, OCV and uncertainty, both
+       levels (runs/)
+   * - R5
+     - Issuing when "C entries are free" counts rows not yet written: at
+       C = 29 with ``attr_ready`` low, six groups (174 rows) enter 128
+       entries; at C = 1 the group FIFO would need 128 entries.
+     - serious
+     - Credit counter debited by C at issue; group FIFO of eight in the
+       issue condition.
+     - ``test=backpressure`` (C = 1 and C = 29, ``attr_ready`` low for
+       long)
+   * - R6
+     - Ready outputs taken from queue state are high during reset and in
+       its last cycle, so transfers are accepted and then discarded.
+     - serious
+     - Ready flops low in reset, rising one clock after it ends.
+     - ``test=reset`` (sources hold valid through reset; access in the
+       first cycle after)
+   * - R7
+     - ``rst_n`` alone during a register read clears the acknowledge
+       while ``reg_req`` is high and repeats the read, so a later access
+       receives the wrong acknowledge and data.
+     - serious
+     - The handshake is kept out of ``rst_n``.
+     - ``test=regs`` (``rst_n`` mid-handshake, read and write)
+   * - R8
+     - A one-clock ``rst_n`` pulse resets the strip one clock before the
+       tiles, so a result enters the freshly reset buffer and every later
+       group is paired with the wrong rows.
+     - serious
+     - Reset stretched to at least four clocks and delivered with equal
+       depth to strip and tiles.
+     - ``test=reset`` (one-clock pulse in mid-traffic)
+   * - R9
+     - 28,000 cells with about 2,000 scan flops need about 3,770 um2, 75%
+       of a 50 x 100 um tile.
+     - serious
+     - Outline set from the first synthesis with scan flops and the
+       growth seen at placement.
+     - first synthesis and placement, utilization check (runs/)
+   * - R10
+     - 780 SRAM inputs with 50 ps hold need 1,200 to 2,300 hold buffers,
+       over the top's 8% cap.
+     - serious
+     - SRAMs clocked about 50 ps ahead of their drivers.
+     - hold-buffer area check at the top after routing
+   * - R11
+     - Tiles cannot zero uncovered pixels, since the chain carries no
+       coverage, and the killed count would include uncovered pixels.
+     - minor
+     - Lanes zeroed in the strip from the group FIFO's coverage; only
+       covered kills counted.
+     - ``test=kill`` (partly covered quads)
+   * - R12
+     - With one attribute pipeline and a four-stage FMA, each second FMA
+       lands on a later component's first FMA.
+     - minor
+     - Five-stage FMA puts the second FMA on an odd offset; components
+       go out only on even clocks with one pipeline.
+     - bench built with one pipeline (``make test-one-pipe``)
+   * - R13
+     - A fixed schedule collides across groups unless all twelve
+       operations take distinct slots modulo 12, and plane operands must
+       outlive the next group's rows.
+     - minor
+     - Modulo-12 slot table; two register sets alternate between groups.
+     - ``test=minimum``, assertion in ``divide_engine``
+   * - S1
+     - After a one-clock ``rst_n`` pulse with the block idle, the first
+       write after reset is accepted at edge 1 and erased by the
+       delivered reset at edge 2, with no sign of the loss.
+     - serious
+     - Ready outputs, ``attr_valid`` and register access are cleared
+       from the sampled ``rst_n`` and held until the delivered reset
+       ends.
+     - ``test=reset`` (transfer offered through and right after a
+       one-clock pulse)
+   * - S2
+     - FP32 flush and NaN rules allow two readings: rounding into the
+       subnormal range before flushing gives 0x00800000 where rounding
+       to 24 bits first gives 0; NaN sign and flushed-zero sign are
+       open.
+     - serious
+     - Flush after rounding with an unbounded exponent, flushed zeros
+       keep their sign, every NaN is 0x7FC00000.
+     - model tests, ``tests/fma32_tb.sv``, ``test=kill``

@@ -1,0 +1,449 @@
+Westbury-BCI plan
+=================
+
+Westbury-BCI interpolates perspective-correct FP32 attributes for eight
+pixels at a time in a GPU's pixel front end. Eight identical tiles, one
+pixel each, sit in a row above a strip that holds the quad queue, the
+coefficient store, the feeder, the result deskew, the output buffer and
+the register port. The feeder streams 96-bit coefficient rows west to
+east through the tiles, one row per clock. Each tile evaluates its
+pixel's three planes, kills the pixel if 1/w is unusable, forms the
+barycentrics with one shared FMA and computes every attribute component
+with two chained FMAs. The results drop into the strip, are deskewed into
+one 256-bit row per component and written to the output buffer, which
+drains to the shader input.
+
+The block is built on ASAP7 for a core clock of 1.125 GHz (888 ps) at
+SS, 0.63 V, 100 C. The ports, registers and arithmetic are specified in
+the Westbury-BCI interface document; this plan gives the structure and
+timing behind them.
+
+Levels and configuration
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - top
+     - ``westbury``
+     - 1
+     - 16,000 own
+   * - tile
+     - ``westbury_tile``
+     - ``u_tile0`` to ``u_tile7``
+     - 28,000 each
+
+The tile is hardened once and placed eight times. It is instantiated
+without parameter overrides, so its defaults are the built
+configuration. The constants that the tile and the strip share stand in
+``rtl/westbury_defs.vh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``ATTR_PIPES``
+     - 2 (range 1 to 2)
+     - attribute FMA pipelines per tile
+   * - ``FMA_STAGES``
+     - 5
+     - pipeline stages of ``fma32``; a result issued in clock t is an
+       operand in clock t + 5
+   * - ``PLANE_TO_COMPONENT`` (D)
+     - 41
+     - least clocks from a group's edge plane 0 to its first component row
+   * - ``FRAME``
+     - 12
+     - feeder frame, and the divide path's period
+   * - ``TILE_GROUPS``
+     - 6
+     - groups between plane issue and last component issue
+   * - ``OUT_GROUPS``
+     - 8
+     - groups between plane issue and drain
+   * - ``OUT_ROWS``
+     - 128
+     - output buffer rows (credits)
+   * - ``RESULT_LATENCY``
+     - 11
+     - clocks from a component row in a tile's west register to its
+       result on ``result_*``
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - mode ``func``
+     - mode ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.888 ns
+     - 5.0 ns
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 5.0 ns
+
+Every clock has 27 ps of setup and 8 ps of hold uncertainty, and
+sign-off applies 5% OCV. Setup and hold are closed at SS and FF. In
+``shift``, ``scan_en`` is 1 and both clocks run at 200 MHz.
+
+Data flow
+---------
+
+Coefficient store and setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six 256x32 SRAMs (``fakeram7_256x32`` behind ``coef_ram``) form two sets
+of three. ``slot[3]`` selects the set, SRAM k of a set holds word k of
+every row, and the address is ``slot[2:0]`` x 32 + row. The macros are
+single-port, and the feeder's reads go first.
+
+A setup write is taken into a two-entry stage, so ``setup_ready`` is a
+register and one write can be accepted every clock. The staged write at
+the head lands in the first clock in which no queued or in-flight group
+names its slot and the feeder does not read its set. The strip keeps a
+count of queued and in-flight groups for each of the 16 slots, raised
+when a group is accepted and lowered when the feeder reads the group's
+last row. While any write is staged, ``quad_ready`` is low. Each slot's
+component count C lives in a register beside the SRAMs and is updated
+when the write lands, so it follows the rows.
+
+Quad queue
+~~~~~~~~~~
+
+A 16-entry FIFO of 68-bit groups (coordinates, coverage and slot).
+``quad_ready`` is registered: it is 1 when the queue will have a free
+entry in the next clock, no setup write is staged and the block is out of
+reset. Storage entries are clock-gated by their write enables.
+
+Feeder
+~~~~~~
+
+The feeder runs a free 12-clock frame. In clock 0 of a frame it issues
+the group at the head of the quad queue when all of these hold:
+
+* ``FEED_ENABLE`` is 1 and the queue holds a group;
+* the output credit counter holds at least the group's C;
+* fewer than ``OUT_GROUPS`` groups are issued and not yet drained;
+* fewer than ``TILE_GROUPS`` groups are issued and still have
+  component rows to send.
+
+An issued group's three plane rows are read in clocks 0, 1 and 2 of the
+frame, and its slot's C is taken at that moment. A group whose slot has
+C = 0 is removed from the queue in clock 0 without any read.
+
+The credit counter starts at 128, is debited by C when a group issues
+and gets one back for each row taken at the attribute port.
+
+Component rows fill every other clock. In each clock that carries no
+plane row, the feeder reads the next component row of the oldest issued
+group that has rows left, provided that its edge plane 0 was read at
+least D = 41 clocks earlier. With one attribute pipeline, components are
+read only in even clocks of the frame, so that a component's second FMA
+never meets the first FMA of the next. A sustained stream of groups thus
+takes max(12, C + 3) clocks each, or about max(12, 2C + 3) with one
+pipeline.
+
+Chain
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``
+     - 1
+     - row present
+   * - ``kind``
+     - 2
+     - edge plane 0, edge plane 1, 1/w plane, component
+   * - ``last``
+     - 1
+     - last component of the group
+   * - ``pos``
+     - 28
+     - on edge plane 0, quad 0's {y, x}; on edge plane 1, quad 1's
+   * - ``data``
+     - 96
+     - the row
+
+A row's SRAM read issues in clock 0 (address at the macro), the feeder
+registers the read data in clock 1, and the launch register beside tile
+0's west edge holds it in clock 2. Each tile registers the chain at its
+west edge and again at its east edge, so tile k's west register holds
+the row in clock 3 + 2k. Tile 7 takes it in clock 17, within the limit
+of 19 clocks. An assertion in the top's RTL checks this for every row.
+
+Tile
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``divide_engine``
+     - one ``fma32`` that runs the 12 divide-path operations of each
+       group from a modulo-12 slot table; plane rows and results held in
+       two register sets that alternate between groups
+   * - ``reciprocal_seed``
+     - 256-entry table, registered output
+   * - ``group_state``
+     - FIFO of (b1, b2, kill), ``TILE_GROUPS`` deep
+   * - ``attribute_engine``
+     - ``ATTR_PIPES`` ``fma32`` pipelines computing
+       fma(b2, d2, fma(b1, d1, v0))
+   * - ``fma32``
+     - pipelined FP32 FMA, 5 stages, flush to zero, round to nearest even
+
+``fma32`` splits its work into five stages of about equal depth:
+unpacking and two 24 x 12 partial products; their sum and the addend's
+alignment; the wide addition; leading-zero count and normalization; and
+rounding, flushing and packing. Each stage's registers are clock-gated
+by that stage's valid bit.
+
+Divide engine slot table
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Times count from the clock in which edge plane 0 is in the west register
+(clock 0). Rows 1 and 2 follow in clocks 1 and 2. An operation issued
+in clock t gives its result as an operand in clock t + 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slot (mod 12)
+     - operation
+     - needs
+   * - 1
+     - 1
+     - P0 = fma(a0, xc, c0)
+     - row 0
+   * - 3
+     - 3
+     - P2 = fma(a2, xc, c2)
+     - row 2
+   * - 4
+     - 4
+     - P1 = fma(a1, xc, c1)
+     - row 1
+   * - 6
+     - 6
+     - E0 = fma(b0, yc, P0)
+     - P0 (6)
+   * - 8
+     - 8
+     - q = fma(b2, yc, P2)
+     - P2 (8)
+   * - 9
+     - 9
+     - E1 = fma(b1, yc, P1)
+     - P1 (9)
+   * - 14
+     - 2
+     - e = fma(-q, r0, 1.0)
+     - q (13), seed r0 registered (14)
+   * - 19
+     - 7
+     - r1 = fma(r0, e, r0)
+     - e (19)
+   * - 24
+     - 0
+     - e' = fma(-q, r1, 1.0)
+     - r1 (24)
+   * - 29
+     - 5
+     - r2 = fma(r1, e', r1)
+     - e' (29)
+   * - 34
+     - 10
+     - b1 = fma(E0, r2, -0.0)
+     - r2 (34)
+   * - 35
+     - 11
+     - b2 = fma(E1, r2, -0.0)
+     - r2 (34)
+
+The twelve slots are all different modulo 12. Plane rows reach a tile
+only in the first three clocks of a feeder frame, so two groups' edge
+plane 0 rows are a multiple of 12 clocks apart and their operations
+never meet. The kill flag is formed from q in clock 13. b2 is written
+into ``group_state`` with b1 and the kill flag at the end of clock 40,
+so a component row may use it from clock 41: that is D. Every value
+lives at most 24 clocks (E1 from 14 to 35), so two register sets,
+selected by the group's parity, hold them while the next group starts.
+
+Attribute engine
+^^^^^^^^^^^^^^^^
+
+A component row in the west register in clock t issues
+fma(b1, d1, v0) in clock t from the head of ``group_state``, and
+fma(b2, d2, .) in clock t + 5, with b2, d2 and the kill flag carried
+alongside. The result is registered at the south edge and appears on
+``result_*`` in clock t + 11. With two pipelines the first FMA runs on
+pipeline 0 and the second on pipeline 1. With one, the second issues on
+the same pipeline five clocks later, an odd offset, while first FMAs
+issue two or more clocks apart on even offsets. The head of
+``group_state`` is released on the last component row.
+
+Deskew and output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile i's results reach the strip 2i clocks after tile 0's, so lane i is
+delayed by 2(7 - i) registers, which also pipeline the wire east along
+the strip. Each lane stage's data registers are clock-gated by the
+valid bit of the stage before.
+
+The aligned row is written to two 64x256 SRAMs (``fakeram7_64x256``
+behind ``out_ram``), entry e in bank e mod 2, 128 entries in all. A
+group FIFO of ``OUT_GROUPS`` entries, written at issue, keeps each
+group's slot, coverage and C. Before the write, a lane whose pixel is
+uncovered or killed is set to +0.0, and the mask is coverage and not
+kill. ``KILLED_PIXELS`` adds the covered and killed pixels of a group
+when its component 0 row is written. Writes go first; the drain reads
+entries in order into a small output queue in front of the ``attr_*``
+registers, so one row can be written and one taken in every clock.
+
+Register port
+~~~~~~~~~~~~~
+
+``reg_req`` is registered on ``cfg_clk`` and synchronized into ``clk``
+by two flops. The address, write flag and data are held by the master
+and registered on ``cfg_clk`` with the request; the ``clk`` domain takes
+them when the synchronized request rises. The access is made in the
+``clk`` domain, where all registers live, and sets an acknowledge flag
+that falls when the synchronized request falls. That flag returns
+through a two-flop synchronizer to ``cfg_clk``, and ``reg_rdata`` is
+registered on ``cfg_clk`` when it rises. ``cfg_rst_n`` resets only the
+``cfg_clk`` side. ``rst_n`` blocks the access but never clears the
+acknowledge flag, which needs no reset because it follows the request.
+
+Reset
+-----
+
+``rst_n`` is sampled by a register at the top. The internal reset is
+asserted from the next clock, is held for at least four clocks after
+the last low sample, and is delivered through the same number of
+register stages to the strip's logic and to every tile (the tile
+registers its ``rst_n`` pin once), so the whole ``clk`` domain enters
+and leaves reset at the same edge. The ready outputs, ``attr_valid`` and
+the register access enable are also cleared straight from the sampled
+``rst_n``, so nothing is accepted between the first low sample and the
+delivered reset. They rise one clock after the delivered reset ends.
+Clock gates are forced open during reset so that the synchronous reset
+reaches every gated flop.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``clock_gate``, an ASAP7 ICG with its test enable on
+``scan_en``) stop idle FMA stages, deskew lanes and queue storage.
+Flip-flops are swapped to ASAP7 ``SDFH*`` scan flops after the floorplan
+and stitched by location after a first global placement, one clock
+domain for each chain. The tile has two chains. The top brings the
+sixteen tile chains out to its own scan ports and adds two chains for
+the strip's ``clk`` registers and one for its ``cfg_clk`` registers.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (estimate)
+     - routing
+     - contents
+   * - tile
+     - about 56 x 112 um, sized from the first synthesis with scan flops
+     - M1 to M6, supply pins on M6
+     - chain pins at the same heights on the west and east edges, divide
+       engine above, attribute engine below near the south pins
+   * - top
+     - about 490 x 190 um
+     - M1 to M7, power on M8 and M9
+     - tiles in one row along the north edge, all R0, 5 um channels,
+       strip below
+
+From west to east the strip holds the register port and scan logic, the
+six coefficient SRAMs with the setup stage under tiles 0 and 1, the quad
+queue and the feeder with the chain launch register at tile 0's west
+pins, the deskew lanes, and the two output SRAMs with the drain logic
+under tiles 6 and 7. Every SRAM faces its pins (left edge, M4) to the
+logic that it serves.
+
+Budgets
+-------
+
+Logic per stage
+~~~~~~~~~~~~~~~
+
+The clock is 888 ps. Setup uncertainty takes 27 ps, the scan flop's setup
+about 30 ps and its clock-to-output about 50 ps at SS, and 5% OCV applies
+to launch and data. The logic of one stage must therefore fit
+(888 - 27 - 30) / 1.05 - 50, about 740 ps in a quiet placement, and about
+680 ps once clock skew and wire load are allowed for. Long paths are
+cut in the RTL to that depth.
+
+Chain hold margin
+~~~~~~~~~~~~~~~~~
+
+A chain net runs from tile k's east register to tile k + 1's west
+register across a 5 um channel, so its data delay is a clock-to-output
+of about 20 ps at FF and a wire of a few picoseconds. The tiles' clock
+subtrees are alike but fed from different points of the top's tree, and
+the plan allows 40 ps of skew between neighbours. Hold at FF then needs
+20 + 8 (uncertainty) + 40 (skew) plus the flop's hold, less the data
+delay, so the tile pads each ``chain_in`` path by its own hold repair
+against a minimum input delay that assumes the neighbour's clock 40 ps
+early. The channels hold no cells.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat limits are 595 ps of insertion and 100 ps of skew. The tile's
+subtree is given 250 ps and the top's tree 300 ps up to the tile pins,
+550 ps in all, with 45 ps left. Skew is split as 40 ps inside a tile and
+40 ps between the top's leaves. The strip's registers are balanced to
+the tiles' total latency, and each SRAM is clocked about 50 ps ahead of
+the registers that drive it, which meets its 50 ps hold without
+buffers.
+
+IR drop
+~~~~~~~
+
+The limit of 3% per rail is shared as 0.5% inside the tile, which is fed
+over its whole M6 straps, and 2.5% in the top, which carries the long
+feed from M9.
+
+Throughput
+~~~~~~~~~~
+
+At C = 13 a group takes 3 plane and 13 component clocks, 16 in all,
+which gives 8 pixels every 16 clocks, 500 per thousand clocks. Groups are
+in flight for about D + C + 35 clocks from issue to drain, about 90 at
+C = 13, so ``OUT_GROUPS`` of 8 and 128 credits keep the feeder busy.
+
+Verification
+------------
+
+A Python reference model (``model/``) computes every output row bit for
+bit from the same rules, and writes the testbench's cases into
+``tests/cases/``. The self-checking testbench (``tb/``) drives the ports
+from those cases, checks every output bit and the protocol rules, and
+measures the throughput. Its runs are listed in the Westbury-BCI design
+review document with the cases that they cover.
