@@ -5,7 +5,7 @@ This document specifies what is seen at the ports and registers of the
 ``westbury`` block and of its tile, ``westbury_tile``. Everything a
 testbench needs to predict the block's outputs is here. The arithmetic
 rules are in `Arithmetic`_ and the timing of the internal pipeline is in
-the plan (Westbury-BCI plan, section "Pipeline").
+the Westbury-BCI plan, section "Data flow".
 
 Conventions
 -----------
@@ -380,9 +380,10 @@ Registers live in the ``clk`` domain. Addresses are byte addresses.
      - ``STATUS``
      - read only
      - see fields
-     - bits 4:0 groups in the quad queue (0 to 16), bit 8 setup stage
-       empty, bit 9 no group issued and not yet drained, bit 10 output
-       buffer empty; other bits 0
+     - bits 4:0 groups in the quad queue (0 to 16; a group leaves it a
+       few clocks after it issues), bit 8 setup stage empty, bit 9 no
+       group issued and not yet read out of the output buffer, bit 10 no
+       row in the output buffer or at the port; other bits 0
    * - 0x08
      - ``KILLED_PIXELS``
      - read/write
@@ -433,7 +434,9 @@ coefficient rows themselves are kept.
 
 * From the first rising edge of ``clk`` at which ``rst_n`` is sampled
   low, ``setup_ready``, ``quad_ready`` and ``attr_valid`` are 0, and no
-  register access is made.
+  register access is made. A transfer at that edge itself is discarded
+  with the rest, and a staged setup write that has not landed by then is
+  never written.
 * The internal reset lasts at least four clocks, however short the
   pulse, and the whole ``clk`` domain leaves it at the same edge.
 * ``setup_ready`` and ``quad_ready`` rise at the earliest one clock after

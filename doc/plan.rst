@@ -35,7 +35,8 @@ Levels and configuration
    * - tile
      - ``westbury_tile``
      - ``u_tile0`` to ``u_tile7``
-     - 28,000 each
+     - 28,000 estimated; about 20,000 at the first synthesis with two
+       attribute pipelines (see `Size`_)
 
 The tile is hardened once and placed eight times. It is instantiated
 without parameter overrides, so its defaults are the built
@@ -210,7 +211,8 @@ Tile
      - pipelined FP32 FMA, 5 stages, flush to zero, round to nearest even
 
 ``fma32`` splits its work into five stages of about equal depth:
-unpacking and two 24 x 12 partial products; their sum and the addend's
+unpacking and four 24 x 6 partial products (narrow, because the stage
+also carries the caller's operand selection); their sum and the addend's
 alignment; the wide addition; leading-zero count and normalization; and
 rounding, flushing and packing. Each stage's registers are clock-gated
 by that stage's valid bit.
@@ -229,10 +231,6 @@ in clock t gives its result as an operand in clock t + 5.
      - slot (mod 12)
      - operation
      - needs
-   * - 1
-     - 1
-     - P0 = fma(a0, xc, c0)
-     - row 0
    * - 3
      - 3
      - P2 = fma(a2, xc, c2)
@@ -241,10 +239,6 @@ in clock t gives its result as an operand in clock t + 5.
      - 4
      - P1 = fma(a1, xc, c1)
      - row 1
-   * - 6
-     - 6
-     - E0 = fma(b0, yc, P0)
-     - P0 (6)
    * - 8
      - 8
      - q = fma(b2, yc, P2)
@@ -253,10 +247,18 @@ in clock t gives its result as an operand in clock t + 5.
      - 9
      - E1 = fma(b1, yc, P1)
      - P1 (9)
+   * - 13
+     - 1
+     - P0 = fma(a0, xc, c0)
+     - row 0, held
    * - 14
      - 2
      - e = fma(-q, r0, 1.0)
      - q (13), seed r0 registered (14)
+   * - 18
+     - 6
+     - E0 = fma(b0, yc, P0)
+     - P0 (18)
    * - 19
      - 7
      - r1 = fma(r0, e, r0)
@@ -272,7 +274,7 @@ in clock t gives its result as an operand in clock t + 5.
    * - 34
      - 10
      - b1 = fma(E0, r2, -0.0)
-     - r2 (34)
+     - r2 (34), E0 (23)
    * - 35
      - 11
      - b2 = fma(E1, r2, -0.0)
@@ -281,24 +283,29 @@ in clock t gives its result as an operand in clock t + 5.
 The twelve slots are all different modulo 12. Plane rows reach a tile
 only in the first three clocks of a feeder frame, so two groups' edge
 plane 0 rows are a multiple of 12 clocks apart and their operations
-never meet. The kill flag is formed from q in clock 13. b2 is written
-into ``group_state`` with b1 and the kill flag at the end of clock 40,
-so a component row may use it from clock 41: that is D. Every value
-lives at most 24 clocks (E1 from 14 to 35), so two register sets,
-selected by the group's parity, hold them while the next group starts.
+never meet. P0 waits until clock 13 because a tile of quad 1 learns its
+pixel position only from edge plane 1 in clock 1, and slot 2 is taken by
+the first Newton step. Row 0 is therefore held until clock 13. The kill
+flag is formed from the stored q. b1, b2 and the kill flag are written
+into ``group_state`` at the end of clock 40, so a component row may use
+them from clock 41: that is D. Every value lives less than 24 clocks
+(E1 from 14 to 35), so two register sets, selected by the group's
+parity, hold them while the next group starts.
 
 Attribute engine
 ^^^^^^^^^^^^^^^^
 
 A component row in the west register in clock t issues
 fma(b1, d1, v0) in clock t from the head of ``group_state``, and
-fma(b2, d2, .) in clock t + 5, with b2, d2 and the kill flag carried
-alongside. The result is registered at the south edge and appears on
-``result_*`` in clock t + 11. With two pipelines the first FMA runs on
-pipeline 0 and the second on pipeline 1. With one, the second issues on
-the same pipeline five clocks later, an odd offset, while first FMAs
-issue two or more clocks apart on even offsets. The head of
-``group_state`` is released on the last component row.
+fma(b2, d2, .) in clock t + 5. d2 and the last flag travel with the
+first FMA; b2 and the kill flag are read from ``group_state`` at the
+second FMA through a second read pointer, which frees the entry five
+clocks after the last component row. The result is registered at the
+south edge and appears on ``result_*`` in clock t + 11. With two
+pipelines the first FMA runs on pipeline 0 and the second on pipeline 1.
+With one, the second issues on the same pipeline five clocks later, an
+odd offset, while first FMAs issue two or more clocks apart on even
+offsets, so a group takes 30 clocks at C = 13.
 
 Deskew and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,6 +444,18 @@ At C = 13 a group takes 3 plane and 13 component clocks, 16 in all,
 which gives 8 pixels every 16 clocks, 500 per thousand clocks. Groups are
 in flight for about D + C + 35 clocks from issue to drain, about 90 at
 C = 13, so ``OUT_GROUPS`` of 8 and 128 credits keep the feeder busy.
+
+Size
+----
+
+The requirements estimate 28,000 cells for a tile. The first synthesis
+with two attribute pipelines, the most that the requirements allow, gave
+19,776 cells (3,158 registers, 2,650 um2) before scan, and 16,212 with
+one pipeline, so ``ATTR_PIPES`` is 2 and the planned tile size is about
+20,000 cells before scan and about 23,000 placed. The strip synthesized
+to 12,634 cells (5,254 registers, 80 clock gates) with the tiles as black
+boxes. No logic is added to reach the estimate, and none is cut from the
+function.
 
 Verification
 ------------
