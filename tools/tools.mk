@@ -1,0 +1,21 @@
+# Tool command lines
+
+THREADS ?= 8
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis runs tools/synth.tcl with settings from the environment
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# Each layout stage is one Tcl script
+PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Simulation and equivalence, for test targets
+SIMULATE = $(SIM_TOOL) sim
+EQUIVALENCE = $(EQUIV_TOOL) --config
+
+# Pictures of layouts, from the DEF
+DRAW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
