@@ -1,0 +1,31 @@
+# Placement and timing repair
+
+source [file dirname [info script]]/common.tcl
+open_stage 5_scan_stitch
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFHQN* DFFLQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Place again with the chains wired, timing driven
+global_placement -timing_driven -density $place_density -skip_io
+estimate_parasitics -placement
+report_stage 6_place_global
+
+# Repair slew, load and fanout, then legalize
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup and legalize again
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 6_place
+
+# Stop on too many SLVT cells, before the database is saved
+if {$::slvt_share > $slvt_limit} {
+    error [format "SLVT cells are %.1f%% of the cells, over %.0f%%" [expr {100 * $::slvt_share}] [expr {100 * $slvt_limit}]]
+}
+save_stage 6_place

@@ -1,0 +1,83 @@
+include = "signoff/westbury.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/westbury/synth/synth.v"
+def = "build/westbury/final/final.def"
+gds = "build/westbury/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/westbury.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/westbury.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "westbury_tile"
+lef = "build/westbury_tile/views/westbury_tile.lef"
+gds = "build/westbury_tile/final/final.gds"
+lib = { slow = "build/westbury_tile/views/westbury_tile_slow.lib", typical = "build/westbury_tile/views/westbury_tile_typical.lib", fast = "build/westbury_tile/views/westbury_tile_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register port's request comes from the cfg_clk master"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "setup_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "quad_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "attr_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "cfg_rst_n"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 10
