@@ -339,7 +339,11 @@ acceptance at the two ports:
 * Writes land in the order in which they were accepted.
 
 A staged write lands once no queued or in-flight group names its slot,
-so a write to a slot that has groups queued waits for them. Writes to
+so a write to a slot that has groups queued waits for them. A group is
+in flight from its acceptance until the feeder has read its last
+coefficient row, at least D + C - 1 clocks after the group issues; its
+output rows may still be on their way to the attribute port when a
+write to its slot lands. Writes to
 other slots, or to the other set, land at once unless the feeder reads
 that set in the same clock. A source should send a triangle's setup
 writes before its groups and alternate the sets between triangles; the

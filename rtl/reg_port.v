@@ -118,6 +118,24 @@ module reg_port (
         end
     end
 
+    // Register the count events beside the counters, because they come
+    // from the output buffer at the far end of the strip.
+    reg        killed_event;
+    reg  [3:0] killed_amount;
+    reg        group_event;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            killed_event <= 1'b0;
+            killed_amount <= 4'd0;
+            group_event <= 1'b0;
+        end else begin
+            killed_event <= killed_valid;
+            killed_amount <= killed_count;
+            group_event <= group_done;
+        end
+    end
+
     // update registers, a write beating a count in the same clock
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -129,11 +147,11 @@ module reg_port (
                 control_feed <= cfg_wdata[0];
             if (write_killed)
                 killed_pixels <= cfg_wdata;
-            else if (killed_valid)
-                killed_pixels <= killed_pixels + {28'd0, killed_count};
+            else if (killed_event)
+                killed_pixels <= killed_pixels + {28'd0, killed_amount};
             if (write_groups)
                 groups <= cfg_wdata;
-            else if (group_done)
+            else if (group_event)
                 groups <= groups + 32'd1;
         end
     end
