@@ -58,7 +58,8 @@
       "+test=reset",
       "+test=regs",
       "+test=minimum",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
