@@ -120,8 +120,16 @@ module attribute_engine #(
             assign done_kill = pipe_tag[32];
             assign done_data = partial;
 
+            // Assertions wait for the first reset, because gate-level runs
+            // start from random state. The flag has no other reader.
+            reg assertions_on = 1'b0;
+
+            always @(posedge clk)
+                if (!rst_n)
+                    assertions_on <= 1'b1;
+
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (rst_n && assertions_on) begin
                     assert (!(row_valid && second_valid))
                         else $error("attribute_engine: first and second FMA in one clock");
                 end

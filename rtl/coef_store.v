@@ -219,9 +219,17 @@ module coef_store (
 
     assign query_count = component_count[query_slot];
 
+    // Assertions wait for the first reset, because gate-level runs start
+    // from random state. The flag has no other reader.
+    reg assertions_on = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            assertions_on <= 1'b1;
+
     // check landing and slot counts
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_on) begin
             assert (!(accept && stage_count == 2'd2)) else $error("setup stage overflow");
             assert (!(landed && group_count[landed_slot] != 5'd0)) else $error("setup write landed on a slot with groups");
             assert (!(ram_ce[0] && ram_ce[1] && ram_we[0] == ram_we[1])) else $error("two reads or two writes in one clock");
@@ -232,7 +240,7 @@ module coef_store (
     generate
         for (c = 0; c < SLOTS; c = c + 1) begin : g_check
             always @(posedge clk) begin
-                if (rst_n)
+                if (rst_n && assertions_on)
                     assert (!(group_released && group_released_slot == c && group_count[c] == 5'd0 && !(group_accepted && group_accepted_slot == c)))
                         else $error("slot group count underflow");
             end

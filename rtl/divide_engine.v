@@ -280,8 +280,16 @@ module divide_engine (
     wire [11:0] issues = {issue_p2, issue_p1, issue_q, issue_e1, issue_p0, issue_e, issue_e0, issue_r1, issue_e_second, issue_r2, issue_b1, issue_b2};
     wire [6:0]  takes = {take_q, take_e1, take_e0, take_r1, take_r2, take_b1, take_b2};
 
+    // Assertions wait for the first reset, because gate-level runs start
+    // from random state. The flag has no other reader.
+    reg assertions_on = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            assertions_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_on) begin
             assert ((issues & (issues - 12'd1)) == 12'd0)
                 else $error("divide_engine: two operations in one clock");
             assert (!(edge_0 && !frame_end && frame != 4'd0))

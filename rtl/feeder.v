@@ -267,9 +267,17 @@ module feeder (
     always @(posedge data_clk)
         chain_data <= read_data;
 
+    // Assertions wait for the first reset, because gate-level runs start
+    // from random state. The flag has no other reader.
+    reg assertions_on = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            assertions_on <= 1'b1;
+
     // check credits and groups in flight
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_on) begin
             assert (!(group_issue && credits < {3'd0, head_count_q})) else $error("credits below zero");
             assert (!(group_issue && flight_count == FLIGHT_LIMIT)) else $error("too many groups in flight");
             assert (credits <= CREDIT_LIMIT) else $error("credits above the buffer size");

@@ -98,8 +98,16 @@ module group_state #(
         end
     end
 
+    // Assertions wait for the first reset, because gate-level runs start
+    // from random state. The flag has no other reader.
+    reg assertions_on = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            assertions_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_on) begin
             assert (!(write_valid && !second_release && stored_count == DEPTH))
                 else $error("group_state: write into a full store");
             assert (!(first_read && first_count == 0))

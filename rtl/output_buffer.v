@@ -353,8 +353,16 @@ module output_buffer (
 
     assign rows_held = write_ptr - read_ptr;
 
+    // Assertions wait for the first reset, because gate-level runs start
+    // from random state. The flag has no other reader.
+    reg assertions_on = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            assertions_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_on) begin
             assert (rows_held <= ROW_LIMIT) else $error("output buffer overflow");
             assert (!(queue_push && queue_count == 2'd2)) else $error("output queue overflow");
             assert (!(group_issue && !group_room)) else $error("group records overflow");

@@ -109,9 +109,17 @@ module quad_queue (
     assign head_cov[7:4] = head[63:60];
     assign head_slot = head[67:64];
 
+    // Assertions wait for the first reset, because gate-level runs start
+    // from random state. The flag has no other reader.
+    reg assertions_on = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            assertions_on <= 1'b1;
+
     // check queue limits
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && assertions_on) begin
             assert (!(push && count == FULL)) else $error("quad queue overflow");
             assert (!(pop && count == 5'd0)) else $error("quad queue underflow");
         end

@@ -440,8 +440,16 @@ module westbury (
     // takes a row 17 clocks after its read, inside the limit of 19. A
     // delivered reset lasts at least four clocks, so sampling it every
     // four clocks over the row's flight finds any reset that dropped it.
+    // Assertions wait for the first reset, because gate-level runs start
+    // from random state. The flag has no other reader.
+    reg assertions_on = 1'b0;
+
+    always @(posedge clk)
+        if (!strip_rst_n)
+            assertions_on <= 1'b1;
+
     always @(posedge clk) begin
-        assert (!((strip_rst_n === 1'b1) && ($past(strip_rst_n, 4) === 1'b1) && ($past(strip_rst_n, 8) === 1'b1) &&
+        assert (!assertions_on || !((strip_rst_n === 1'b1) && ($past(strip_rst_n, 4) === 1'b1) && ($past(strip_rst_n, 8) === 1'b1) &&
                   ($past(strip_rst_n, 12) === 1'b1) && ($past(strip_rst_n, 16) === 1'b1) &&
                   ($past(strip_rst_n, 18) === 1'b1)) || (chain_valid[8] === $past(row_read, 18)))
             else $error("chain row missed tile 7's west register");
