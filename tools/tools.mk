@@ -19,3 +19,11 @@ EQUIVALENCE = $(EQUIV_TOOL) --config
 
 # Pictures of layouts, from the DEF
 DRAW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# Continuous integration and equivalence
+
+# Synthesis that also keeps each stage's netlist for the equivalence checker
+SYNTHESIZE_STAGES = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/equiv_synth.tcl
+
+# Reference for the equivalence checker, elaborated from the RTL without optimization
+REFERENCE = $(SYNTH_TOOL) ref
