@@ -1,0 +1,4 @@
+# Flow gate case constraints
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay -clock clk 200 [get_ports din]
