@@ -68,7 +68,8 @@
       "+test=regs",
       "+test=minimum",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=arith"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,6 +66,13 @@ seconds in Verilator once built.
      - random
      - random triangles, C, slots, coverage, gaps and ``attr_ready``,
        counters read in mid-traffic, ``cfg_rst_n`` pulses under traffic
+   * - ``arith``
+     - arith
+     - a rewrite of slot 4 staged behind a full queue of its groups with
+       ``attr_ready`` held low (``STATUS`` read there), then random
+       ``attr_ready``, planes that cancel to a few bits at a pixel,
+       components that leave the low bits of b1 x d1, and zero partial
+       sums with an exact tie in b2 x d2
 
 Every run also checks the valid/ready hold rule at the attribute port,
 that no output is unknown once out of reset, that ready and valid are 0
@@ -110,27 +117,71 @@ not by the bench.
 Mutants
 -------
 
-The sign-off mutant check on the top (run ``top_fn`` at the commit that
-added the bench) caught 27 of 30 mutants over all modules and 19 of 20 in
-control logic. The survivors are:
+The sign-off mutant check is run on the tile (``signoff/westbury_tile.toml``,
+with the mutants placed in tile 0, so only lane 0 can show them) and on the
+top. With the ``arith`` run both levels pass:
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - level
+     - all modules
+     - control logic
+     - survivors
+   * - tile
+     - 28 of 30 (25 without ``arith``)
+     - 20 of 20
+     - 2
+   * - top
+     - 28 of 30 (27 without ``arith``)
+     - 19 of 20
+     - 3
+
+``arith`` catches four mutants that the other runs miss: the carry-in of
+the first attribute FMA's subtraction with its sticky bit inverted, the
+second attribute FMA's sticky bit taken for a zero addend, one pair of the
+divide FMA's leading-zero tree stuck at nonzero (magnitude bits 13 and 12,
+so a result whose leading one lies below bit 12 becomes zero), and bit 4 of
+slot 4's group count stuck at 0. None of the survivors below can change
+an output, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
      - why it survives
-   * - bit 4 of a slot's group count stuck at 0 (``coef_store``, slot 4)
-     - no case holds 16 or more groups of one slot while a write to that
-       slot waits; a case that rewrites slot 4 behind a long
-       ``attr_ready`` stall is needed
-   * - bit 4 of the ``group_state`` write pointer inverted in tile 2
-     - the mutant corrupts the entry of the group two places back, which
-       the cases have always consumed by then
-   * - bit 0 of the addend field's padding set in ``fma32``
-     - it only reaches the sticky bit when the addend is not shifted,
-       where the result is the same; no vector is known to tell them
-       apart
-   * - a deskew stage's valid bit stuck at 1 (lane 0, stage 9)
-     - the valid bit only gates the next stage's data clock, so data
-       still moves one stage per clock; the mutant changes power, not
-       function
+   * - tile
+     - ``issue_b2`` stuck at 1 in the divide FMA's issue valid
+       (``divide_engine``)
+     - The FMA then also runs in idle clocks, on all-zero operands. Every
+       result is taken exactly five clocks after its operation issues, so
+       the extra results are never read, and the FMA's output valid only
+       feeds an assertion. The stage clocks no longer stop, which changes
+       power only.
+   * - tile
+     - lost reset of ``issue_p1`` (``divide_engine``)
+     - Without the reset the flag can be set only in the first clock of a
+       reset, from the schedule state before it. The top holds the
+       internal reset for at least four clocks, the reset schedule clears
+       the flag in the second, and the FMA's valid bits are held at 0
+       meanwhile, so no operation comes out of the reset.
+   * - top
+     - bit 4 of the ``group_state`` write pointer inverted in tile 2
+     - The bit then toggles in every clock without a write. Every group is
+       written in clock 40 of its schedule, and schedules start a multiple
+       of 12 clocks after the end of reset, so each write falls on an even
+       clock count, where the pointer is still one-hot. No write reaches a
+       second entry.
+   * - top
+     - bit 0 of the addend field's padding set in ``fma32``
+     - The bit is in the field only when the addend is not shifted, that
+       is when it dominates. Its extra LSB can change the rounding only
+       through a carry across the bits below the guard bit, which needs a
+       product of exactly 1 LSB, while a nonzero product of two normalized
+       significands is at least 2^46. The result is the same for every
+       input.
+   * - top
+     - a deskew stage's valid bit stuck at 1 (lane 0, stage 9)
+     - The valid bit only gates the next stage's data clock, so data still
+       moves one stage per clock. The mutant changes power, not function.

@@ -807,6 +807,163 @@ def case_reset_after():
     return records
 
 
+# planes that pass close to a pixel centre
+
+def cancelling_pair(rng, coordinate, biased, sign):
+    """Slope m and offset c for which m x (coordinate + 0.5) + c is exact and only a few bits wide.
+
+    The low bits of m's significand times 2 x coordinate + 1 form the wanted
+    remainder, so the product has zeros under its top bits, which c removes.
+    """
+    odd = 2 * coordinate + 1
+    width = odd.bit_length()
+    remainder = rng.randrange(1, 1 << rng.randint(1, width))
+    low = remainder * pow(odd, -1, 1 << width) % (1 << width)
+    significand = (1 << 23) | (rng.getrandbits(23 - width) << width) | low
+    top = significand * odd >> width
+    slope = make_float(sign, biased, significand & 0x7FFFFF)
+    offset = fp32.round_pack(1 - sign, top, biased - 151 + width)
+    return slope, offset
+
+
+def near_edge_plane(rng, x, y, sign, low=111, high=176):
+    """Plane (a, b, c) whose value at pixel (x, y) keeps only the low bits of its terms."""
+    kind = rng.randrange(3)
+    biased = rng.randint(low, high)
+    if kind == 0:
+        a, c = cancelling_pair(rng, x, biased, sign)
+        return (a, rng.choice([0, fp32.NEG_ZERO]), c)
+    b, c = cancelling_pair(rng, y, biased, sign)
+    if kind == 1:
+        return (rng.choice([0, fp32.NEG_ZERO]), b, c)
+
+    # A short slope in x, with c moved by the x step. The step keeps its low
+    # bit at or above c's, so the first FMA gives the old c back exactly.
+    xc = fp32.pixel_centre(x)
+    room = max(0, 141 - fp32.exponent_of(xc))
+    while True:
+        a = make_float(rng.getrandbits(1), fp32.exponent_of(c) - 16 + rng.randint(0, room),
+                       rng.getrandbits(6) << 17)
+        offset = fp32.fma(fp32.negate(a), xc, c)
+        if fp32.fma(a, xc, offset) == c:
+            return (a, b, offset)
+
+
+def random_plane(rng, sign):
+    return (random_normal(rng, 100, 140), random_normal(rng, 100, 140),
+            random_normal(rng, 110, 150) & 0x7FFFFFFF | sign << 31)
+
+
+# component rows aimed at one pixel's b1 and b2
+
+def truncated_product(a, b):
+    """a x b rounded towards zero."""
+    nearest = fp32.fma(a, b, 0)
+    rest = fp32.fma(a, b, fp32.negate(nearest))
+    if rest & 0x7FFFFFFF and fp32.sign_of(rest) != fp32.sign_of(nearest):
+        nearest -= 1
+    return nearest
+
+
+def tie_factor(rng, b2):
+    """d2 whose exact product with b2 lies halfway between two FP32 values, or None."""
+    significand = fp32.fraction_of(b2) | 0x800000
+    significand //= significand & -significand
+    low = -(-(1 << 24) // significand) | 1
+    high = min((1 << 25) // significand, 1 << 24)
+    if low >= high:
+        return None
+    factor = rng.randrange(low, high) | 1
+    if factor >= high:
+        factor -= 2
+    if factor < low:
+        return None
+    biased = 254 - fp32.exponent_of(b2) + rng.randint(-20, 20)
+    if not 1 <= biased <= 254:
+        return None
+    fraction = (factor << (24 - factor.bit_length())) & 0x7FFFFF
+    return make_float(rng.getrandbits(1), biased, fraction)
+
+
+def scaled_normal(rng, target):
+    """Random normal whose product with target lands near 1, within a few binades."""
+    biased = 254 - fp32.exponent_of(target) + rng.randint(-12, 12)
+    return make_float(rng.getrandbits(1), min(254, max(1, biased)), rng.getrandbits(23))
+
+
+def arith_components(rng, count, b1, b2):
+    """Rows of random components mixed with rows that cancel or round exactly at b1 and b2."""
+    finite = all(fp32.exponent_of(value) not in (0, 0xFF) for value in (b1, b2))
+    rows = []
+    while len(rows) < count:
+        pick = rng.randrange(6) if finite else 0
+        if pick == 0:
+            rows.append((random_normal(rng, 100, 154), random_normal(rng, 100, 154),
+                         random_normal(rng, 100, 154)))
+        elif pick in (1, 2):
+            # v0 takes the top of b1 x d1 away, leaving its low bits
+            d1 = scaled_normal(rng, b1)
+            v0 = fp32.negate(truncated_product(b1, d1) if pick == 1 else fp32.fma(b1, d1, 0))
+            d2 = rng.choice([0, fp32.NEG_ZERO, scaled_normal(rng, b2)])
+            rows.append((v0, d1, d2))
+        elif pick == 3:
+            # zero partial sums of both signs, then a product that is an exact tie
+            d2 = tie_factor(rng, b2)
+            if d2 is None:
+                continue
+            rows.append((0, 0, d2))
+            rows.append((fp32.NEG_ZERO, fp32.NEG_ZERO ^ (b1 & 0x80000000), d2))
+        elif pick == 4:
+            rows.append((random_normal(rng, 100, 154), rng.choice([0, fp32.NEG_ZERO]),
+                         scaled_normal(rng, b2)))
+        else:
+            rows.append((rng.choice([0, fp32.NEG_ZERO]), scaled_normal(rng, b1),
+                         scaled_normal(rng, b2)))
+    return rows[:count]
+
+
+def arith_triangle(rng, slot):
+    """Setup writes and groups of a slot whose planes cancel at its first pixel."""
+    x = rng.randrange(2048, 16380) if rng.random() < 0.85 else rng.randrange(0, 2048)
+    y = rng.randrange(2048, 16380) if rng.random() < 0.85 else rng.randrange(0, 2048)
+    xc, yc = fp32.pixel_centre(x), fp32.pixel_centre(y)
+    while True:
+        edges = [near_edge_plane(rng, x, y, rng.getrandbits(1)) if rng.random() < 0.75
+                 else random_plane(rng, rng.getrandbits(1)) for _ in range(2)]
+        inverse_w = (near_edge_plane(rng, x, y, 0, 100, 150) if rng.random() < 0.8
+                     else random_plane(rng, 0))
+        q = westbury_model.plane(inverse_w, xc, yc)
+        if not westbury_model.is_killed(q) or rng.random() < 0.05:
+            break
+    edge0 = westbury_model.plane(edges[0], xc, yc)
+    edge1 = westbury_model.plane(edges[1], xc, yc)
+    b1, b2 = westbury_model.barycentrics(edge0, edge1, q)
+
+    count = rng.randint(4, 12)
+    rows = {0: edges[0], 1: edges[1], 2: inverse_w}
+    for k, row in enumerate(arith_components(rng, count, b1, b2)):
+        rows[3 + k] = row
+
+    first = ((x, y, rng.getrandbits(4) | 1), random_quad(rng, (x, y), 6))
+    groups = [first] + [(random_quad(rng, (x, y), 6), random_quad(rng, (x, y), 6))
+                        for _ in range(rng.randint(0, 2))]
+    return setup_records(slot, rows) + group_records(slot, groups)
+
+
+def case_arith():
+    rng = random.Random(0x5EED0109)
+    records = []
+
+    # slot 4 fills the queue behind a stalled output, then is rewritten
+    records += triangle(rng, 4, 3, 24, random_share=0.0)
+    records += triangle(rng, 4, 5, 4)
+
+    # planes and components that cancel at one pixel of each triangle
+    for index in range(120):
+        records += arith_triangle(rng, alternating_slot(index + 1))
+    return records
+
+
 CASES = [
     ("workload", case_workload),
     ("mixed", case_mixed),
@@ -816,6 +973,7 @@ CASES = [
     ("random", case_random),
     ("minimum", case_minimum),
     ("reset_after", case_reset_after),
+    ("arith", case_arith),
 ]
 
 

@@ -1376,6 +1376,46 @@ module westbury_tb;
     note("regs: cfg_rst_n in the handshake");
   endtask
 
+  // Hold attr_ready low until the first rewrite of a slot with groups still
+  // queued has entered the setup stage, so that the queue is full of that
+  // slot's groups while the write waits, then drive it at random.
+  task automatic test_arith();
+    int rewrite;
+    longint start;
+    logic [31:0] value;
+    begin_case("arith");
+    ready_mode = READY_LOW;
+    rewrite = -1;
+    for (int i = 0; i < record_count && rewrite < 0; i++)
+      if (rec_op(i) == OP_SETUP && rec_dep(i) != NO_DEP) rewrite = i;
+    if (rewrite < 0) fail("arith: the case rewrites no slot behind its groups");
+
+    start = cycle;
+    while (!accepted[rewrite]) begin
+      @(negedge clk);
+      last_progress = cycle;
+      if (cycle > start + 3000)
+        fail($sformatf("arith: rewrite %0d not taken with attr_ready low (%0d quads accepted)",
+                       rewrite, quads_accepted));
+    end
+    repeat (200) begin
+      @(negedge clk);
+      last_progress = cycle;
+    end
+
+    // The drain holds up to three rows ahead of the port, which is the whole
+    // first group at C = 3, so nine groups issue and 15 stay queued.
+    reg_get(ADDR_STATUS, value);
+    note($sformatf("arith: rewrite of slot %0d staged behind %0d accepted quads, STATUS %08h",
+                   rec_slot(rewrite), quads_accepted, value));
+    if (value[4:0] < 5'd15 || value[8] !== 1'b0 || rows_seen != 0)
+      fail($sformatf("arith: STATUS %08h with attr_ready low, a full queue and a staged write expected",
+                     value));
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    end_case(1'b1);
+  endtask
+
   task automatic test_random();
     logic [31:0] count_before, value, count_after;
     begin_case("random");
@@ -1467,6 +1507,7 @@ module westbury_tb;
         "reset":        test_reset();
         "minimum":      begin run_plain("minimum", READY_HIGH, 100); check_intervals(2, 1'b1); end
         "random":       test_random();
+        "arith":        test_arith();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     end
