@@ -30,8 +30,20 @@ lib = { slow = "build/westbury_tile/views/westbury_tile_slow.lib", typical = "bu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the register port's request comes from the cfg_clk master"
+from = ["u_regs.cfg_req", "u_regs.ack_flag"]
+reason = "the register port's request and acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_addr", "u_regs.cfg_write", "u_regs.cfg_wdata"]
+to = ["u_regs.control_feed", "u_regs.groups", "u_regs.killed_pixels", "u_regs.read_data"]
+reason = "the access fields are held from the request until the acknowledge, and the clk side uses them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "read data is held while the acknowledge crosses, and reg_rdata loads only on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
