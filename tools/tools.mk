@@ -27,3 +27,7 @@ SYNTHESIZE_STAGES = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/equiv_synth.tcl
 
 # Reference for the equivalence checker, elaborated from the RTL without optimization
 REFERENCE = $(SYNTH_TOOL) ref
+
+# Simulation runs for the project's own checks: a file list and a top
+SIM_RUN = $(SIMULATE) -f $(1) --top $(2)
+SIM_GATES_RUN = $(SIMULATE) -nospecify -f $(1) --top $(2)
