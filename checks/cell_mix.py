@@ -9,7 +9,9 @@ import sys
 
 SLVT_LIMIT = 28.0
 HOLD_LIMIT = 8.0
-UTILIZATION_LIMIT = 60.0
+# The tile is sized to land at 60% of its core, within one point either way.
+UTILIZATION_TARGET = 60.0
+UTILIZATION_BAND = 1.0
 
 
 class Miss(Exception):
@@ -132,8 +134,9 @@ def main():
                 failures.append(f"{label} hold buffers {figures['hold_pct']:.2f}% of cell area, not under {HOLD_LIMIT:.0f}%")
             if label == "tile":
                 summary += f", utilization {figures['utilization_pct']:.1f}%"
-                if figures["utilization_pct"] > UTILIZATION_LIMIT:
-                    failures.append(f"tile utilization {figures['utilization_pct']:.1f}% over {UTILIZATION_LIMIT:.0f}%")
+                if abs(figures["utilization_pct"] - UTILIZATION_TARGET) > UTILIZATION_BAND:
+                    failures.append(f"tile utilization {figures['utilization_pct']:.1f}% is more than "
+                                    f"{UTILIZATION_BAND:.0f} point from {UTILIZATION_TARGET:.0f}%")
             summaries.append(summary)
     except (Miss, OSError, KeyError, ValueError) as error:
         print(f"FAIL cell mix: {error}")
