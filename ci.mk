@@ -132,3 +132,22 @@ ci-early: place-tile views-tile place-top
 	  $(signoff_judge)
 
 ci-floorplan: check-floorplan-tile check-floorplan-bad
+
+# Bench built with one attribute pipeline
+ONE_PIPE_RUNS := workload mixed sizes minimum
+
+.PHONY: test-one-pipe
+test-one-pipe:
+	@mkdir -p $(BUILD)/one_pipe
+	@printf '%s\n' +define+WESTBURY_ATTR_PIPES=1 +incdir+rtl tb/cells/ICGx2_ASAP7_75t_R.v tb/sram/fakeram7_256x32.v tb/sram/fakeram7_64x256.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/westbury_tb.sv > $(BUILD)/one_pipe/files.f
+	@failed=0; for run in $(ONE_PIPE_RUNS); do \
+	    echo "[one pipeline] +test=$$run"; \
+	    if $(SIMULATE) -f $(BUILD)/one_pipe/files.f --top westbury_tb +test=$$run +period_ns=0.888 > $(BUILD)/one_pipe/$$run.log 2>&1 \
+	        && tail -n 1 $(BUILD)/one_pipe/$$run.log | grep -qx 'BENCH PASS'; then \
+	      grep -h 'FIGURE' $(BUILD)/one_pipe/$$run.log || true; echo "[one pipeline] $$run: BENCH PASS"; \
+	    else echo "[one pipeline] $$run: FAIL, see $(BUILD)/one_pipe/$$run.log"; failed=1; fi; \
+	  done; exit $$failed
+
+.PHONY: test-fma
+test-fma: ci-fma32
