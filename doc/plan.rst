@@ -376,12 +376,15 @@ Floorplan
      - routing
      - contents
    * - tile
-     - about 56 x 112 um, sized from the first synthesis with scan flops
+     - 50.76 x 100.98 um die (core 50.22 x 100.44 um), sized from the
+       scan netlist to land at 60%
      - M1 to M6, supply pins on M6
      - chain pins at the same heights on the west and east edges, divide
        engine above, attribute engine below near the south pins
    * - top
-     - about 490 x 190 um
+     - 450.63 x 168.21 um: 6.0 um west margin, eight tiles and seven 5 um
+       channels, 3.5 um east margin; 3.5 um south margin, a 55 um strip,
+       a 5 um gap, the tile row and a 3.5 um north margin
      - M1 to M7, power on M8 and M9
      - tiles in one row along the north edge, all R0, 5 um channels,
        strip below
