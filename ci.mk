@@ -4,7 +4,7 @@ include tools/equiv.mk
 
 CI_LOGS := $(BUILD)/ci
 SIGNOFF_JOBS ?= 3
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 GATE_CASES := tests/cases/flow_gate
 
 # Run one step under a banner, with its result and time

@@ -460,6 +460,14 @@ to 12,634 cells (5,254 registers, 80 clock gates) with the tiles as black
 boxes. No logic is added to reach the estimate, and none is cut from the
 function.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``94915f0``, once the benches covered more
+than 90% of lines and branches at both levels and the tile signed off.
+After the freeze an RTL change needs a reason from a report, a review or
+a failing test, named in its commit message.
+
 Verification
 ------------
 
