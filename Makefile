@@ -44,6 +44,9 @@ define run_stage
 endef
 
 FLOW_SCRIPTS := flow/common.tcl
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SRAM_LEFS := $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeram7_64x256.lef
 SRAM_LIBS := $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 
@@ -55,6 +58,7 @@ westbury_tile_SYNTH_LIBS :=
 westbury_tile_BLACKBOXES :=
 westbury_tile_LEFS :=
 westbury_tile_LIBS :=
+westbury_tile_GDS :=
 
 westbury_FILES = $(call json_files,$(DESIGN_JSON))
 westbury_DESIGN = $(DESIGN_JSON)
@@ -63,6 +67,9 @@ westbury_SYNTH_LIBS := $(BUILD)/westbury_tile/views/westbury_tile_slow.lib $(SRA
 westbury_BLACKBOXES := westbury_tile
 westbury_LEFS := $(BUILD)/westbury_tile/views/westbury_tile.lef $(SRAM_LEFS)
 westbury_LIBS := $(BUILD)/westbury_tile/views/westbury_tile_@CORNER@.lib $(SRAM_LIBS)
+westbury_GDS := $(BUILD)/westbury_tile/final/final.gds
+
+view_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
 # Stages of one level
 # $(1) level
@@ -98,6 +105,42 @@ $$($(1)_DIR)/5_scan_stitch.odb: $$(call stamp,$$($(1)_DIR)/4_global_place.odb fl
 $$($(1)_DIR)/6_place.odb: $$(call stamp,$$($(1)_DIR)/5_scan_stitch.odb flow/place.tcl) $$($(1)_COMMON)
 	$$(call run_stage,$(1),6_place,$$($(1)_ENV) $$(PNR) flow/place.tcl)
 
+$$($(1)_DIR)/7_cts.odb: $$(call stamp,$$($(1)_DIR)/6_place.odb flow/cts.tcl) $$($(1)_COMMON)
+	$$(call run_stage,$(1),7_cts,$$($(1)_ENV) $$(PNR) flow/cts.tcl)
+
+$$($(1)_DIR)/8_hold.odb: $$(call stamp,$$($(1)_DIR)/7_cts.odb flow/hold.tcl) $$($(1)_COMMON)
+	$$(call run_stage,$(1),8_hold,$$($(1)_ENV) $$(PNR) flow/hold.tcl)
+
+$$($(1)_DIR)/9_global_route.odb: $$(call stamp,$$($(1)_DIR)/8_hold.odb flow/global_route.tcl) $$($(1)_COMMON)
+	$$(call run_stage,$(1),9_global_route,$$($(1)_ENV) $$(PNR) flow/global_route.tcl)
+
+$$($(1)_DIR)/10_route.odb: $$(call stamp,$$($(1)_DIR)/9_global_route.odb flow/route.tcl) $$($(1)_COMMON)
+	$$(call run_stage,$(1),10_route,$$($(1)_ENV) $$(PNR) flow/route.tcl)
+
+$$($(1)_DIR)/11_eco.odb: $$(call stamp,$$($(1)_DIR)/10_route.odb flow/eco.tcl) $$($(1)_COMMON)
+	$$(call run_stage,$(1),11_eco,$$($(1)_ENV) $$(PNR) flow/eco.tcl)
+
+$$($(1)_DIR)/final/final.odb: $$(call stamp,$$($(1)_DIR)/11_eco.odb flow/final.tcl) $$($(1)_COMMON)
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(1),12_final,$$($(1)_ENV) $$(PNR) flow/final.tcl)
+
+$$($(1)_DIR)/final/final.def $$($(1)_DIR)/final/final.v: $$($(1)_DIR)/final/final.odb
+	@test -f $$@
+
+$$($(1)_DIR)/final/final.gds: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/gds.py $$($(1)_LEFS) $$($(1)_GDS))
+	$$(call run_stage,$(1),13_gds,$$(GDS_PYTHON) flow/gds.py --def $$($(1)_DIR)/final/final.def --out $$@ \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt $$(addprefix --lef ,$(CELL_LEFS) $$($(1)_LEFS)) \
+	  $$(addprefix --gds ,$(CELL_GDS) $$($(1)_GDS)) --allow-empty fakeram)
+
+# Abstract and Liberty from the routed block, one corner a session
+$$($(1)_DIR)/views/$(1)_%.lib: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/views.tcl) $$($(1)_COMMON)
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(1),views_$$*,$$($(1)_ENV) FLOW_CORNER=$$(call view_corner,$$*) FLOW_VIEW_NAME=$$* \
+	  FLOW_VIEWS=$$($(1)_DIR)/views $$(PNR) flow/views.tcl)
+
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_slow.lib
+	@test -f $$@
+
 $$($(1)_DIR)/floorplan_check.txt: $$(call stamp,$$($(1)_DIR)/6_place.odb checks/floorplan_check.tcl) $$($(1)_COMMON)
 	$$(call run_stage,$(1),floorplan_check,$$($(1)_ENV) $$(PNR) checks/floorplan_check.tcl)
 	@cp $$($(1)_DIR)/logs/floorplan_check.log $$@
@@ -109,36 +152,78 @@ endef
 $(eval $(call level_rules,westbury_tile))
 $(eval $(call level_rules,westbury))
 
-# Tile views for the top: abstract and Liberty from the placed tile, one corner a session
 TILE_VIEWS := $(BUILD)/westbury_tile/views
-view_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
-$(TILE_VIEWS)/westbury_tile_%.lib: $(call stamp,$(BUILD)/westbury_tile/6_place.odb flow/views.tcl) $(westbury_tile_COMMON)
-	@mkdir -p $(TILE_VIEWS)
-	$(call run_stage,westbury_tile,views_$*,$(westbury_tile_ENV) FLOW_CORNER=$(call view_corner,$*) FLOW_VIEW_NAME=$* \
-	  FLOW_VIEWS=$(TILE_VIEWS) $(PNR) flow/views.tcl)
-
-$(TILE_VIEWS)/westbury_tile.lef: $(TILE_VIEWS)/westbury_tile_slow.lib
-	@test -f $@
-
-.PHONY: all synth-tile floorplan-tile place-tile views-tile check-floorplan-tile view-tile \
-	synth-top floorplan-top place-top check-floorplan-top view-top clean-flow
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile hold-tile global-route-tile route-tile eco-tile final-tile \
+	gds-tile views-tile check-floorplan-tile view-tile synth-top floorplan-top place-top cts-top hold-top \
+	global-route-top route-top eco-top final-top gds-top views-top check-floorplan-top view-top clean-flow
 .DEFAULT_GOAL := all
 
 all: check-floorplan-tile check-floorplan-top
 
-synth-tile: $(BUILD)/westbury_tile/synth/synth.v
-floorplan-tile: $(BUILD)/westbury_tile/2_power.odb
-place-tile: $(BUILD)/westbury_tile/6_place.odb
-views-tile: $(addprefix $(TILE_VIEWS)/westbury_tile_,slow.lib typical.lib fast.lib)
-check-floorplan-tile: $(BUILD)/westbury_tile/floorplan_check.txt
-view-tile: $(BUILD)/westbury_tile/6_place.png
+# Tile
+T := $(BUILD)/westbury_tile
+synth-tile: $(T)/synth/synth.v
+floorplan-tile: $(T)/2_power.odb
+place-tile: $(T)/6_place.odb
+cts-tile: $(T)/7_cts.odb
+hold-tile: $(T)/8_hold.odb
+global-route-tile: $(T)/9_global_route.odb
+route-tile: $(T)/10_route.odb
+eco-tile: $(T)/11_eco.odb
+final-tile: $(T)/final/final.odb
+gds-tile: $(T)/final/final.gds
+views-tile: $(addprefix $(TILE_VIEWS)/westbury_tile,.lef _slow.lib _typical.lib _fast.lib)
+check-floorplan-tile: $(T)/floorplan_check.txt
+view-tile: $(T)/6_place.png
 
-synth-top: views-tile $(BUILD)/westbury/synth/synth.v
-floorplan-top: views-tile $(BUILD)/westbury/2_power.odb
-place-top: views-tile $(BUILD)/westbury/6_place.odb
-check-floorplan-top: views-tile $(BUILD)/westbury/floorplan_check.txt
-view-top: $(BUILD)/westbury/6_place.png
+# Top, which reads the routed tile's views
+W := $(BUILD)/westbury
+synth-top: views-tile $(W)/synth/synth.v
+floorplan-top: views-tile $(W)/2_power.odb
+place-top: views-tile $(W)/6_place.odb
+cts-top: views-tile $(W)/7_cts.odb
+hold-top: views-tile $(W)/8_hold.odb
+global-route-top: views-tile $(W)/9_global_route.odb
+route-top: views-tile $(W)/10_route.odb
+eco-top: views-tile $(W)/11_eco.odb
+final-top: views-tile $(W)/final/final.odb
+gds-top: gds-tile views-tile $(W)/final/final.gds
+views-top: views-tile $(addprefix $(W)/views/westbury,.lef _slow.lib _typical.lib _fast.lib)
+check-floorplan-top: views-tile $(W)/floorplan_check.txt
+view-top: $(W)/6_place.png
+
+# Hand-off views of both levels; the SPEF files are sign-off's extraction, so run make signoff first
+SIGNOFF ?= signoff
+HANDOFF := $(BUILD)/views
+corners := slow typical fast
+
+.PHONY: views signoff
+views: gds-tile views-tile gds-top views-top
+	@for level in westbury_tile westbury; do \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  for spef in SS TT FF; do \
+	    test -f $(BUILD)/signoff/$$level/parasitics/$$spef.spef || \
+	      { echo "no $$spef.spef for $$level under $(BUILD)/signoff: run make signoff first"; exit 1; }; \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$spef.spef $$out/$$level.$$spef.spef; \
+	  done; \
+	  cp $(BUILD)/$$level/final/final.gds $$out/$$level.gds; \
+	  cp $(BUILD)/$$level/final/final.v $$out/$$level.v; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.pins $$out/; \
+	  for corner in $(corners); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
+	  cp constraints/$$level.sdc $$out/; \
+	  echo "[$$level] views in $$out"; \
+	done
+
+# Rebuild both levels to GDS, sign off the tile and then the top, then run the project's own checks
+signoff: gds-tile views-tile gds-top views-top
+	@status=0; \
+	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/westbury.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+include checks/checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)/westbury_tile $(BUILD)/westbury $(HASH)
@@ -155,3 +240,4 @@ check-floorplan-bad:
 	  grep -qxF "$$line" $(BUILD)/check_floorplan_bad.log || { echo "[case] missing: $$line"; exit 1; }; \
 	done < tests/cases/checks/floorplan/expected.txt
 	@echo "[case] the check failed as expected"
+include ci.mk

@@ -72,13 +72,14 @@ if {$level eq "westbury_tile"} {
     }
     set tiles [lmap pair [lsort -dictionary -index 0 $tiles] { lindex $pair 1 }]
     set index 0
+    source $platform/openRoad/make_tracks.tcl
     foreach inst $tiles {
         set x [snap [expr {$margin_west + $index * ($tile_width + $channel)}] $site_width]
-        $inst setOrient R0
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($tile_y * $dbu)}]
+        place_macro -macro_name [$inst getName] -location [list $x $tile_y] -orientation R0
         $inst setPlacementStatus FIRM
         incr index
     }
+    set tile_y [expr {[[[lindex $tiles 0] getBBox] yMin] / double($dbu)}]
 
     # Keep cells out of the tile row and its channels: no rows there, and a blockage for global placement
     set band [expr {round(($tile_y - $macro_halo) * $dbu)}]
@@ -92,7 +93,7 @@ if {$level eq "westbury_tile"} {
 }
 
 # Tracks and pins
-source $platform/openRoad/make_tracks.tcl
+if {$level ne "westbury"} { source $platform/openRoad/make_tracks.tcl }
 source [file dirname [info script]]/pins_$level.tcl
 
 # Taps

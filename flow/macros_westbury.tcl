@@ -12,8 +12,7 @@ proc place_macro_at {inst x y orient} {
     global dbu site_width row_height core_margin
     set x [snap $x $site_width]
     set y [expr {$core_margin + [snap_down [expr {$y - $core_margin}] $row_height]}]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 

@@ -4,14 +4,15 @@ source [file dirname [info script]]/common.tcl
 open_stage 5_scan_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFHQN* DFFLQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use
 
 # Place again with the chains wired, timing driven
 global_placement -timing_driven -density $place_density -skip_io
 estimate_parasitics -placement
 report_stage 6_place_global
 
-# Repair slew, load and fanout, then legalize
+# Buffer the inputs, so that no port meets logic directly, then repair slew, load and fanout and legalize
+buffer_ports -inputs
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement

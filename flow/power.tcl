@@ -20,25 +20,27 @@ if {$level eq "westbury_tile"} {
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
 } else {
-    # Rails, M5 and M6 straps in the strip, a mesh on M8 and M9 over the whole die, pins on M9
+    # Rails, M5 and M6 straps in the strip, a mesh on M7 to M9 over the whole die, pins on M9
     define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 {*}$m5_strap
     add_pdn_stripe -grid core -layer M6 {*}$m6_strap
+    add_pdn_stripe -grid core -layer M7 {*}$m7_strap
     add_pdn_stripe -grid core -layer M8 {*}$m8_strap
     add_pdn_stripe -grid core -layer M9 {*}$m9_strap
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
-    # Space the V6 and V7 cuts to the deck's 45 nm, which pdngen's default arrays break
-    add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+    # Space the V6 cuts to the deck's 45 nm, which pdngen's default arrays break
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid core -layers {M7 M8}
     # Space the V8 cuts likewise
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-    # Tiles join the mesh from their M6 pins
+    # Tiles join the mesh from their M6 pins through the M7 straps
     define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo {0 0 0 0}
-    add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
     # SRAMs join the M5 straps from their M4 pins
     define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $coef_ram_master $out_ram_master] \

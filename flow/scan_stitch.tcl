@@ -17,6 +17,27 @@ proc port_net {block name} {
     return $net
 }
 
+# Remove a net that drives nothing, with the cells that drive only it, back to their inputs
+proc remove_dead {block net} {
+    if {[llength [$net getBTerms]]} return
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} return
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+    }
+    set inputs [lmap iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+    }]
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_dead $block $input }
+}
+
 # Order a chain in bands of rows, west to east and back
 proc serpentine {insts band} {
     set keyed {}
@@ -68,13 +89,7 @@ foreach clock $clocks {
         set tied [$out getNet]
         if {$tied ne "NULL"} {
             $out disconnect
-            foreach iterm [$tied getITerms] {
-                set driver [$iterm getInst]
-                if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+            remove_dead $block $tied
         }
         $out connect $previous
         puts "chain $chain on $clock: [llength $members] flops"

@@ -40,4 +40,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "swapped $swapped flops to scan flops"
+
+# Join the new flops' supply pins to the grid
+global_connect
 save_stage 3_scan_swap

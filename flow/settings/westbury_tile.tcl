@@ -1,6 +1,7 @@
 # Tile settings
 
-# Libraries
+# Libraries and timing
+set timing_modes {func shift}
 set vt_list {RVT LVT}
 
 # Floorplan
@@ -27,3 +28,23 @@ set sync_first_stage {*sync*meta*}
 # Placement
 set slvt_limit 0.28
 set place_density 0.66
+set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFHQN* DFFLQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Clock tree
+# Estimate clock wires as M5, where the tree is routed, not as the platform's 51 ohm/um average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+
+# Hold
+set hold_corners {SS FF}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 6
+set hold_area_limit 0.08
+
+# Global route
+set routing_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,149 @@
+Layout runs
+===========
+
+Each row is one run of the flow from the stage that changed, with its
+sign-off figures where sign-off was run on it. Slack is sign-off's where
+given (``signoff run ... --only slack,electrical`` or a whole run), else
+the router's own timing of the extracted layout. Setup is at SS, hold the
+worst of SS, TT and FF in both modes. All runs are built on commit
+``90f4b3a`` with the flow changes that the record names, and use 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - t1
+     - tile
+     - GDS and views
+     - +8.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - not recorded
+     - ``tile_signoff_timing.rst``
+   * - t2
+     - tile
+     - GDS and views
+     - +15.8
+     - 0
+     - -21.8 (shift)
+     - 0
+     - 0
+     - not recorded
+     - ``tile_signoff_timing.rst``
+   * - t3
+     - tile
+     - whole sign-off
+     - +15.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3037
+     - ``tile_signoff_timing.rst``
+   * - t4
+     - tile
+     - whole sign-off
+     - +16.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3034
+     - ``tile_scan_out.rst``
+   * - t5
+     - tile
+     - whole sign-off, PASS
+     - +16.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3034
+     - this table
+   * - w1
+     - top
+     - global route
+     - +12.5
+     - 0
+     - +7.0
+     - 10 tracks
+     - not routed
+     - not recorded
+     - ``top_routing.rst``
+   * - w2
+     - top
+     - detailed route, stopped
+     - +20.9
+     - 0
+     - +6.7
+     - 5 tracks
+     - not routed
+     - not recorded
+     - ``top_routing.rst``
+   * - w3
+     - top
+     - GDS and views
+     - +34.4
+     - 0
+     - +0.6
+     - 5 tracks
+     - 0
+     - 3156
+     - ``top_routing.rst``
+   * - w4
+     - top
+     - GDS and views
+     - +68.2
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - not recorded
+     - ``top_routing.rst``
+   * - w5
+     - top
+     - whole sign-off
+     - +68.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3207
+     - ``top_routing.rst``
+   * - w6
+     - top
+     - sign-off of slack, electrical, routing, ir and drc
+     - +35.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 3158
+     - this table
+
+DRC counts the router's markers after detailed routing. The whole
+sign-off runs of the tile also found no marker in the KLayout deck. Run
+t5 is t4's layout rebuilt on the RTL in which the assertions wait for the
+first reset: synthesis gave the same netlist, and the whole sign-off
+passed, gate-level runs and mutants included.
+
+The whole sign-off of w5 failed the KLayout deck on the top's power grid
+(6,412 V6 spacing markers and 25 M7 width markers), where M6 and M8, both
+horizontal, were joined directly, and static drop (2.70% on VDD and 3.36%
+on VSS, against 2.5%). Run w6 adds M7 straps between them and halves the
+strip's M5 strap pitch. It passed the deck with no marker, and the drop
+fell to 0.92% (6.4 mV). Setup lost 33 ps to the denser straps, and hold
+at FF is +3.8 ps, under the 6 ps margin, because the router's own
+timing read +6.1 ps and the ECO stage did not run.

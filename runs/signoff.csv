@@ -1,0 +1,28 @@
+name,figure,value
+westbury,bench_pixels_per_kclock,500
+westbury,cell_area_um2,3206.62
+westbury,core_area_um2,28196.7
+westbury,die_area_um2,76136.6
+westbury,excepted_endpoints,11204
+westbury,exceptions,5
+westbury,hold_slack_ns,0.008908
+westbury,max_delays_ns,5.888
+westbury,period_ns,0.888
+westbury,power_mw,137.312
+westbury,setup_slack_ns,0.068372
+westbury,synth_cells,12640
+westbury,timed_endpoints,30854
+westbury,wire_length_um,208132
+westbury_tile,bench_pixels_per_kclock,500
+westbury_tile,cell_area_um2,3034.03
+westbury_tile,core_area_um2,5044.1
+westbury_tile,die_area_um2,5125.74
+westbury_tile,excepted_endpoints,0
+westbury_tile,exceptions,1
+westbury_tile,hold_slack_ns,0.0098
+westbury_tile,period_ns,0.888
+westbury_tile,power_mw,10.3412
+westbury_tile,setup_slack_ns,0.016015
+westbury_tile,synth_cells,19776
+westbury_tile,timed_endpoints,16163
+westbury_tile,wire_length_um,82434.3
