@@ -215,6 +215,18 @@ views: gds-tile views-tile gds-top views-top
 	  echo "[$$level] views in $$out"; \
 	done
 
+# Pictures of the routed layouts, committed under doc/images
+.PHONY: pictures
+pictures: doc/images/westbury_tile.png doc/images/westbury.png
+
+doc/images/westbury_tile.png: $(T)/final/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,westbury_tile,picture,PICTURE_LEFS="" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.15 $(DRAW) flow/picture.tcl)
+
+doc/images/westbury.png: $(W)/final/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,westbury,picture,PICTURE_LEFS="$(westbury_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.45 $(DRAW) flow/picture.tcl)
+
 # Rebuild both levels to GDS, sign off the tile and then the top, then run the project's own checks
 signoff: gds-tile views-tile gds-top views-top
 	@status=0; \
