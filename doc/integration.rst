@@ -9,7 +9,10 @@ Westbury-BCI plan.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels under ``build/``.
+``make views`` builds the views of both levels and collects them under
+``build/views/westbury_tile`` and ``build/views/westbury``. It takes the
+SPEF files from sign-off's extraction, so run ``make signoff`` first.
+The table gives where each view is built.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +66,12 @@ chains 0 to 15 run through the tiles (chain k through tile k/2), 16 and
 17 through the strip's ``clk`` registers and 18 through its ``cfg_clk``
 registers. Scan flops have an inverting output, so a chain inverts at
 every flop; the chain lengths are listed in the build's scan report.
+
+SRAM views
+----------
+
+The SRAMs (``fakeram7_256x32`` and ``fakeram7_64x256``) come with one
+Liberty view, characterized at 0.7 V and 25 C, which every corner uses.
+Timing of the paths that start or end at an SRAM, and the SRAMs' share of
+power and static IR drop, are therefore estimates. The top's power
+assumes 1.5 mW for each 256x32 macro and 5 mW for each 64x256 macro.

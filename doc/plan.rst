@@ -382,7 +382,7 @@ Floorplan
      - chain pins at the same heights on the west and east edges, divide
        engine above, attribute engine below near the south pins
    * - top
-     - 450.63 x 168.21 um: 6.0 um west margin, eight tiles and seven 5 um
+     - 452.63 x 168.21 um: 8.0 um west margin, eight tiles and seven 5 um
        channels, 3.5 um east margin; 3.5 um south margin, a 55 um strip,
        a 5 um gap, the tile row and a 3.5 um north margin
      - M1 to M7, power on M8 and M9

@@ -5,9 +5,10 @@ Each row is one run of the flow from the stage that changed, with its
 sign-off figures where sign-off was run on it. Slack is sign-off's where
 given (``signoff run ... --only slack,electrical`` or a whole run), else
 the router's own timing of the extracted layout. Setup is at SS, hold the
-worst of SS, TT and FF in both modes. All runs are built on commit
-``90f4b3a`` with the flow changes that the record names, and use 8
-threads.
+worst of SS, TT and FF in both modes. Runs t1 to t5 and w1 to w6 are
+built on commit ``90f4b3a`` with the flow changes that the record names;
+t6 and w7 are the clean rebuild of commit ``aaf4499`` (flow of
+``ba0a31b``, RTL of the freeze ``94915f0``). All use 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,16 @@ threads.
      - 0
      - 3034
      - this table
+   * - t6
+     - tile
+     - whole sign-off, PASS
+     - +15.6
+     - 0
+     - +7.7
+     - 8 tracks on 7 edges, none short
+     - 0
+     - 3031
+     - ``signoff_rebuild.rst``
    * - w1
      - top
      - global route
@@ -132,12 +143,26 @@ threads.
      - 0
      - 3158
      - this table
+   * - w7
+     - top
+     - whole sign-off, PASS (second run, with ``--record``)
+     - +41.3
+     - 0
+     - +10.4
+     - 3 tracks on 3 edges, none short
+     - 0
+     - 3148
+     - ``signoff_rebuild.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run
 t5 is t4's layout rebuilt on the RTL in which the assertions wait for the
 first reset: synthesis gave the same netlist, and the whole sign-off
 passed, gate-level runs and mutants included.
+
+Overflow is the router's count at the end of global routing. For t6 and
+w7 the router gave it as tracks on gcell edges and reported no edge short
+of tracks. Detailed routing left no violation in either.
 
 The whole sign-off of w5 failed the KLayout deck on the top's power grid
 (6,412 V6 spacing markers and 25 M7 width markers), where M6 and M8, both

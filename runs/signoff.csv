@@ -1,18 +1,18 @@
 name,figure,value
 westbury,bench_pixels_per_kclock,500
-westbury,cell_area_um2,3206.62
+westbury,cell_area_um2,3147.95
 westbury,core_area_um2,28196.7
 westbury,die_area_um2,76136.6
 westbury,excepted_endpoints,11204
 westbury,exceptions,5
-westbury,hold_slack_ns,0.008908
+westbury,hold_slack_ns,0.010433
 westbury,max_delays_ns,5.888
 westbury,period_ns,0.888
-westbury,power_mw,137.312
-westbury,setup_slack_ns,0.068372
-westbury,synth_cells,12640
+westbury,power_mw,137.099
+westbury,setup_slack_ns,0.041326
+westbury,synth_cells,12646
 westbury,timed_endpoints,30854
-westbury,wire_length_um,208132
+westbury,wire_length_um,206164
 westbury_tile,bench_pixels_per_kclock,500
 westbury_tile,cell_area_um2,3034.03
 westbury_tile,core_area_um2,5044.1
