@@ -18,7 +18,9 @@ Status
 
 Both levels are signed off. On the layouts built from a clean checkout of
 commit `aaf4499` (runs t6 and w7 in `runs/runs.rst`), `signoff run`
-gave SIGNOFF PASS for `westbury_tile` and for `westbury`, and the
+gave SIGNOFF PASS for `westbury_tile` and for `westbury` (the top's
+second run, after the first failed only its record of older figures;
+see `runs/signoff_rebuild.rst`), and the
 project's own checks (`make checks`) passed, flat timing of the top with
 all eight tiles at SS and FF included. The RTL is frozen at commit
 `94915f0` (see `doc/plan.rst`, section RTL freeze). Nothing stands in
@@ -38,9 +40,11 @@ Closed:
 
 Open and noted:
 
-- The sign-off's equivalence of the tile rests 397 of its 9,636 compare
-  points (partial products of the first attribute FMA) on 20,000 random
-  cycles, not on a proof. It is not a full proof.
+- The tile's sign-off equivalence rests 397 of its 9,636 compare points
+  (partial-product registers of the first attribute FMA among them) on
+  20,000 random cycles, so it is not a full proof. Equivalence at both
+  levels compares with `scan_en` at 0 and leaves the scan outputs out,
+  which the scan-shift check covers instead.
 - Mutants that survive the bench are listed with the reason they are
   judged unobservable in `doc/verification.rst`: tile 1 and 30, top 11,
   26 and 105.
@@ -107,6 +111,7 @@ of commit `ba0a31b` with 8 threads.
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make checks` | flat timing of the top with all eight tiles, cell mix, tile array, four-state simulation, scan shift |
 | `make test-one-pipe` | the bench built with one attribute pipeline |
+| `make pictures` | the layout pictures in `doc/images` from the routed tile and top |
 
 Results go to `build/`, which should be a link to a folder outside the
 checkout (for example under `/var/cache`).
