@@ -14,15 +14,15 @@ westbury,synth_cells,12646
 westbury,timed_endpoints,30854
 westbury,wire_length_um,206164
 westbury_tile,bench_pixels_per_kclock,500
-westbury_tile,cell_area_um2,3034.03
+westbury_tile,cell_area_um2,3031.3
 westbury_tile,core_area_um2,5044.1
 westbury_tile,die_area_um2,5125.74
 westbury_tile,excepted_endpoints,0
 westbury_tile,exceptions,1
-westbury_tile,hold_slack_ns,0.0098
+westbury_tile,hold_slack_ns,0.007738
 westbury_tile,period_ns,0.888
-westbury_tile,power_mw,10.3412
-westbury_tile,setup_slack_ns,0.016015
+westbury_tile,power_mw,10.3415
+westbury_tile,setup_slack_ns,0.015606
 westbury_tile,synth_cells,19776
 westbury_tile,timed_endpoints,16163
-westbury_tile,wire_length_um,82434.3
+westbury_tile,wire_length_um,82230.7

@@ -52,6 +52,22 @@ to its register-port capture flop at FF (+10.4 ps). Static drop was
 ``u_store.u_set1_word1``. Lines and branches were 100% covered (673
 lines, 302 branches), and 28 of 30 and 19 of 20 mutants were caught.
 
+Release run
+-----------
+
+``make signoff`` on a fresh clone of commit ``c40028b``, with an empty
+``build/`` and 8 threads, rebuilt both levels to GDS, signed off the
+tile and then the top, and ran the project's checks in 46 min 31 s. It
+gave the same figures as t6 and w7::
+
+   SIGNOFF PASS westbury_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS westbury: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make views`` then collected the hand-off views of both levels. A
+later run of the tile with ``--record`` renewed its figures in
+``runs/signoff.csv`` from t6 (setup +15.6 ps, hold +7.7 ps, cell area
+3,031.3 um2), which had been recorded from t5.
+
 Project checks
 --------------
 
