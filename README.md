@@ -90,7 +90,7 @@ the SRAMs' typical-only view (see `doc/integration.rst`).
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
 | scan shift through every chain | | 2 chains, pass | 19 chains, 19,655 bits, pass | `check-scan` |
 | power at TT on the workload | | 10.34 mW | 137.1 mW (estimate) | sign-off `power` |
-| CI time | about 20 minutes | | 15 min 43 s on a fresh clone of `ba0a31b` | `.ci/run` |
+| CI time | about 20 minutes | | 15 min 57 s on a fresh clone of `01ac376` | `.ci/run` |
 
 Building and testing
 --------------------
@@ -100,8 +100,8 @@ The test command is `make ci`. It runs the model's unit tests, the
 bench, coverage, mutants) at both levels, the tile's flow through global
 placement and scan stitching with a gate on its constraints, macros and
 supplies, equivalence of that netlist to the RTL, early sign-off of both
-levels and the floorplan check. It took 15 min 43 s on a fresh clone
-of commit `ba0a31b` with 8 threads.
+levels and the floorplan check. It took 15 min 57 s on a fresh clone
+of commit `01ac376` with an empty `HOME` and 8 threads.
 
 | command | what it does |
 | --- | --- |
