@@ -58,3 +58,7 @@ macro_mw.fakeram7_64x256 = 5.0
 [[goal]]
 figure = "bench_pixels_per_kclock"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 76900
