@@ -45,3 +45,76 @@ equiv-tile: $(BUILD)/westbury_tile/5_scan_stitch.odb
 	  tail -3 run.log; \
 	  if [ $$status -ne 0 ]; then echo "[equiv] not proved (exit $$status), see $(EQUIV_WORK)/run.log"; exit 1; fi
 	@echo "[equiv] the stitched tile equals its RTL"
+
+# Equivalence of the routed levels
+EQUIV_FINAL := $(EQUIV_BUILD)/final
+EQUIV_FINAL_JOB := tools/equiv_final.yaml
+EQUIV_VERDICT := python3 tools/equiv_verdict.py
+
+westbury_tile_EQUIV_CLOCKS := clk
+westbury_tile_EQUIV_CONTROL := on
+westbury_tile_EQUIV_LIBS := $(EQUIV_LIBS)
+westbury_tile_EQUIV_BOXES :=
+westbury_EQUIV_CLOCKS := clk cfg_clk
+westbury_EQUIV_CONTROL := off
+westbury_EQUIV_LIBS := $(EQUIV_LIBS) $(SRAM_LIBS)
+westbury_EQUIV_BOXES := westbury_tile
+
+# Netlist, reference and job of one level in a clean folder
+# $(1) level, $(2) folder
+define equiv_final_inputs
+	@test -f $(BUILD)/$(1)/final/final.odb || { echo "[equiv] $(BUILD)/$(1)/final/final.odb is missing"; exit 1; }
+	@rm -rf $(2)
+	@mkdir -p $(2)/in
+
+	@echo "[equiv] netlist from $(BUILD)/$(1)/final/final.odb"
+	@$($(1)_ENV) EQUIV_DB=$(BUILD)/$(1)/final/final.odb EQUIV_OUT=$(2)/in EQUIV_REMOVE='$(EQUIV_REMOVE)*' \
+	  $(PNR) tools/equiv.tcl > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; exit 1; }
+	@grep -E '^(left out|removed)' $(2)/netlist.log | sed 's/^/[equiv]   /'
+
+	@echo "[equiv] reference of $(1) from the RTL$(if $($(1)_EQUIV_BOXES), with $($(1)_EQUIV_BOXES) as a box)"
+	@$(REFERENCE) --top $(1) $(addprefix --lib ,$($(1)_EQUIV_LIBS)) $(addprefix --blackbox ,$($(1)_EQUIV_BOXES)) \
+	  --remove-port $(EQUIV_REMOVE) $(addprefix -I ,$($(1)_INCLUDES)) --findings $(2)/in/findings.txt -o $(2)/in/ref.v \
+	  $($(1)_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+
+	@sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call equiv_quoted,$($(1)_EQUIV_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call equiv_quoted,$($(1)_EQUIV_CLOCKS))|" -e "s|@CONTROL_RULE@|$($(1)_EQUIV_CONTROL)|" \
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" $(EQUIV_FINAL_JOB) > $(2)/job.yaml
+endef
+
+# Run the job of a folder and judge its report
+# $(1) label, $(2) folder, $(3) expected verdict
+define equiv_final_run
+	@echo "[equiv] checking $(1) in $(2)"
+	@status=0; (cd "$$(realpath $(2))" && $(EQUIVALENCE) job.yaml > run.log 2>&1) || status=$$?; \
+	  $(EQUIV_VERDICT) $(2)/report.json --label '$(1)' --status $$status --expect $(3) \
+	  || { tail -3 $(2)/run.log; echo "[equiv] $(1): see $(2)/run.log"; exit 1; }
+endef
+
+.PHONY: equiv-final equiv-final-tile equiv-final-top equiv-final-bad
+equiv-final: equiv-final-tile equiv-final-top
+
+# Only the final database is read, so the layout is never rebuilt from here
+equiv-final-tile:
+	$(call equiv_final_inputs,westbury_tile,$(EQUIV_FINAL)/westbury_tile)
+	$(call equiv_final_run,westbury_tile,$(EQUIV_FINAL)/westbury_tile,EQUIVALENT)
+	@echo "[equiv] the routed tile equals its RTL"
+
+# The tiles and SRAMs are boxes compared at their pins. With two clocks the control rule is off, so glitches
+# and clock crossings are not checked here
+equiv-final-top:
+	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury)
+	$(call equiv_final_run,westbury,$(EQUIV_FINAL)/westbury,EQUIVALENT)
+	@echo "[equiv] the routed top equals its RTL"
+
+# Turn the tile's first AND2 into an OR2, which the check must refute
+equiv-final-bad:
+	$(call equiv_final_inputs,westbury_tile,$(EQUIV_FINAL)/bad)
+	@echo "[equiv] one AND2 of the routed tile made an OR2"
+	@cp $(EQUIV_FINAL)/bad/in/netlist.v $(EQUIV_FINAL)/bad/routed.v
+	@sed -E -i '0,/^ AND2x2_(ASAP7_75t_(R|L|SL) )/s//OR2x2_\1/' $(EQUIV_FINAL)/bad/in/netlist.v
+	@changed=$$(diff $(EQUIV_FINAL)/bad/routed.v $(EQUIV_FINAL)/bad/in/netlist.v | grep '^>'); \
+	  [ -n "$$changed" ] || { echo "[equiv] no AND2 found in the netlist"; exit 1; }; \
+	  echo "[equiv]   $$changed"
+	$(call equiv_final_run,westbury_tile with one OR2,$(EQUIV_FINAL)/bad,NOT-EQUIVALENT)
+	@echo "[equiv] the check refuted the changed tile as expected"
