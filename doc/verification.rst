@@ -185,3 +185,118 @@ an output, for the reasons given.
      - a deskew stage's valid bit stuck at 1 (lane 0, stage 9)
      - The valid bit only gates the next stage's data clock, so data still
        moves one stage per clock. The mutant changes power, not function.
+
+Equivalence
+-----------
+
+The equivalence checker proves gate netlists of both levels equal to the
+RTL. Its jobs and the make targets that run them are in ``tools/`` (see
+``tools/README.rst``). Every job holds ``scan_en`` at 0 and leaves the
+scan outputs out of both designs, because the RTL ties them off. The
+scan chains are covered by the scan-shift check instead. Registers of
+the netlist need not pair one to one with the RTL's, and every power-up
+state of the netlist must act as some power-up state of the RTL.
+
+``make equiv-tile``, which CI runs, proves the scan-stitched tile
+(``5_scan_stitch.odb``) with the stages of a second synthesis as hints.
+
+Routed netlists
+~~~~~~~~~~~~~~~
+
+``make equiv-final`` proves the final netlist of each level against its
+RTL. It runs ``equiv-final-tile`` and ``equiv-final-top``. Each writes
+the netlist from the level's ``final/final.odb`` under ``$(BUILD)``, so
+the clock tree, the timing repair and the ECO stage's hold buffers are
+all in it. Tap and fill cells have no signal pin and are left out. The
+targets read only the final database and the RTL and never rebuild the
+layout, so you build it first (``make final-tile final-top``, or
+``make signoff``) from the RTL of your checkout. A layout whose ports
+differ from the RTL's is refused. A missing database, a refused input,
+an undecided result, a run over its budget of 900 s and a difference
+all fail the target. The work folders are ``$(BUILD)/equiv/final/<level>``, with the
+checker's log in ``run.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - tile
+     - top
+   * - netlist
+     - ``westbury_tile/final/final.odb``
+     - ``westbury/final/final.odb``
+   * - RTL
+     - the files of ``designs/westbury_tile.json``
+     - the files of ``design.json``
+   * - clocks
+     - ``clk``
+     - ``clk`` and ``cfg_clk``
+   * - inputs held
+     - ``scan_en`` = 0
+     - ``scan_en`` = 0
+   * - outputs left out
+     - ``scan_out``
+     - ``scan_out``
+   * - boxes, compared at their pins
+     - none
+     - 8 ``westbury_tile``, 6 ``fakeram7_256x32``, 2 ``fakeram7_64x256``
+   * - glitch and crossing guard
+     - on
+     - off
+
+The tile is a box in both designs of the top, so the top's proof takes
+each tile as equal to its RTL and relies on ``equiv-final-tile`` for
+that. The SRAMs, which only the top holds, are boxes in both designs
+too, and their contents are not modelled. The checker's guard against glitches on
+clocks and resets and against clock-domain crossings cannot be used with
+two clocks, so it is off at the top. Glitches and crossings at the top
+are not checked by this proof.
+
+The run below was made with ``THREADS=4`` on the t6 and w7 layouts, as
+rebuilt by the release run of commit ``c40028b`` (which gave the figures
+of t6 and w7), against the frozen RTL of ``94915f0``. The top's netlist
+includes the 580 hold buffers of w7's ECO stage. Time and peak memory are the checker's own
+figures. The whole ``make equiv-final`` took 32 s. Repeated runs of each
+proof differed from these by up to 2 s and 15 MB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout
+     - instances
+     - compare points (RTL, netlist)
+     - box pins
+     - open points
+     - result
+     - time
+     - peak memory
+   * - tile
+     - t6
+     - 21,167
+     - 207, 12,839
+     - 0
+     - 0
+     - equivalent
+     - 15 s
+     - 421 MB
+   * - top
+     - w7
+     - 19,418
+     - 2,426, 23,466
+     - 1,876
+     - 0
+     - equivalent
+     - 12 s
+     - 371 MB
+
+Both proofs were decided at the first attempt and need no hints. With
+the staged synthesis as hints the tile took 6 s instead of 13 s, which
+does not pay for a second synthesis in the target.
+
+``make equiv-final-bad`` checks that a wrong netlist fails. It turns
+the first AND2 of the routed tile into an OR2 (instance ``_20721_`` in
+t6) and passes only if the checker finds a difference. On t6 it did, at
+``result_data[0]``, in 36 s. By hand, an OR2 in place of an AND2 in the
+top and two swapped ``chain_in_data`` pins of ``u_tile1`` were also
+found to differ.
