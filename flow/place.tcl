@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # Place again with the chains wired, timing driven
-global_placement -timing_driven -density $place_density -skip_io
+global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_stage 6_place_global
 

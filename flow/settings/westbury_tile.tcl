@@ -28,6 +28,7 @@ set sync_first_stage {*sync*meta*}
 # Placement
 set slvt_limit 0.28
 set place_density 0.66
+set chain_edge_band 3.0
 set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFHQN* DFFLQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Clock tree
@@ -41,6 +42,8 @@ set clock_max_slew 60
 set hold_corners {SS FF}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 6
+# The router's hold read up to 2.3 ps above sign-off's, so the ECO on the routed layout aims that much higher
+set eco_hold_margin 8.5
 set hold_area_limit 0.08
 
 # Global route
