@@ -203,9 +203,15 @@ proc follow_chain {block index} {
     }
     return $length
 }
-set chains [expr {$level eq "westbury_tile" ? [list 0 1] : [list 16 17 18]}]
-if {$level eq "westbury"} { set chains [concat [lsearch -all [lrepeat 16 x] x] $chains] }
+# Expect the tiles' chains at the top ahead of the level's own
+set chains {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} { lappend chains $index }
+}
+set chains [lsort -integer $chains]
+set expected [expr {[llength $scan_clocks] + ($level eq "westbury" ? 2 * $tile_count : 0)}]
 set bad 0
+if {[llength $chains] != $expected} { fail "[llength $chains] scan_in ports, expected $expected"; incr bad }
 foreach index $chains {
     set length [follow_chain $block $index]
     if {$length <= 0} { fail "chain $index is missing or broken"; incr bad } else { puts "chain $index: $length elements" }

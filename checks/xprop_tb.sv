@@ -21,14 +21,14 @@ module xprop_tb;
   logic [7:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic scan_en = 1'b0;
-  logic [18:0] scan_in = '0;
+  logic [20:0] scan_in = '0;
   wire setup_ready, quad_ready, attr_valid, attr_last, reg_ack;
   wire [255:0] attr_data;
   wire [7:0] attr_mask;
   wire [3:0] attr_slot;
   wire [4:0] attr_comp;
   wire [31:0] reg_rdata;
-  wire [18:0] scan_out;
+  wire [20:0] scan_out;
 
   westbury dut (.*);
 

@@ -76,12 +76,12 @@ set_input_delay {*}$cfg_outside -min 0 $reg_in
 set_output_delay {*}$cfg_outside -max [expr {0.40 * $cfg_period}] [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
-# Scan chains 0 to 17 shift on clk and chain 18 on cfg_clk
+# Scan chains 0 to 19 shift on clk and chain 20 on cfg_clk
 # In functional mode the scan pins carry no data, so they keep only a tenth of the period outside.
 set scan_share [expr {$mode eq "shift" ? 0.40 : 0.10}]
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 20} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -91,10 +91,10 @@ set_input_delay {*}$outside -max [expr {$scan_share * $clk_period}] $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
 set_output_delay {*}$outside -max [expr {$scan_share * $clk_period}] $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
-set_input_delay {*}$cfg_outside -max [expr {$scan_share * $cfg_period}] [get_ports {scan_in[18]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$cfg_outside -max [expr {$scan_share * $cfg_period}] [get_ports {scan_out[18]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[18]}]
+set_input_delay {*}$cfg_outside -max [expr {$scan_share * $cfg_period}] [get_ports {scan_in[20]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$cfg_outside -max [expr {$scan_share * $cfg_period}] [get_ports {scan_out[20]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[20]}]
 if {$mode eq "shift"} {
     set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -38,8 +38,8 @@ module westbury (
     output wire [31:0]  reg_rdata,
 
     input  wire         scan_en,
-    input  wire [18:0]  scan_in,
-    output wire [18:0]  scan_out
+    input  wire [20:0]  scan_in,
+    output wire [20:0]  scan_out
 );
 
     // resets
@@ -388,7 +388,7 @@ module westbury (
     );
 
     // Strip chains are stitched after placement.
-    assign scan_out[18:16] = 3'd0;
+    assign scan_out[20:16] = 5'd0;
 
     // deskew and output buffer
     wire         row_valid;

@@ -44,7 +44,7 @@ module westbury_tb;
   logic [7:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
   logic scan_en;
-  logic [18:0] scan_in, scan_out;
+  logic [20:0] scan_in, scan_out;
 
   westbury dut (
     .clk, .rst_n, .cfg_clk, .cfg_rst_n,

@@ -32,7 +32,7 @@ set m8_strap {-width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0}
 set m9_strap {-width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0}
 
 # Scan
-set scan_clocks {clk clk cfg_clk}
+set scan_clocks {clk clk clk clk cfg_clk}
 set sync_first_stage {*sync*meta*}
 set scan_first_port 16
 
@@ -58,6 +58,8 @@ set sram_clock_rounds 2
 set hold_corners {SS FF}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 6
+# The router's hold read up to 2.3 ps above sign-off's, so the ECO on the routed layout aims that much higher
+set eco_hold_margin 8.5
 set hold_area_limit 0.08
 
 # Global route

@@ -11,7 +11,7 @@ module westbury (
   output logic [3:0] attr_slot, output logic [4:0] attr_comp, output logic attr_last,
   input logic reg_req, reg_write, input logic [7:0] reg_addr, input logic [31:0] reg_wdata,
   output logic reg_ack, output logic [31:0] reg_rdata,
-  input logic scan_en, input logic [18:0] scan_in, output logic [18:0] scan_out);
+  input logic scan_en, input logic [20:0] scan_in, output logic [20:0] scan_out);
 
   logic pending;
 
