@@ -13,6 +13,9 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 # Each layout stage is one Tcl script
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
+# Options of the layout tool's own, which the flow's scripts take from this file
+export FLOW_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
+
 # Simulation and equivalence, for test targets
 SIMULATE = $(SIM_TOOL) sim
 EQUIVALENCE = $(EQUIV_TOOL) --config
