@@ -43,7 +43,7 @@ define run_stage
 	  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes.txt
 endef
 
-FLOW_SCRIPTS := flow/common.tcl
+FLOW_SCRIPTS := flow/common.tcl $(patsubst $(CURDIR)/%,%,$(FLOW_HOOKS))
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

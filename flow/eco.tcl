@@ -18,8 +18,8 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
-# Repair what misses, and hold that routing left under its margin
-if {$setup < 0 || $hold < $hold_margin} {
+# Repair what misses, and hold that routing left under the ECO's margin
+if {$setup < 0 || $hold < $eco_hold_margin} {
     set block [ord::get_db_block]
 
     # Record each net's pins and each cell's place, to find the wires that the repair makes stale
@@ -31,7 +31,7 @@ if {$setup < 0 || $hold < $hold_margin} {
     global_route -start_incremental
     if {$setup < 0} { repair_timing -setup -setup_margin 0 -skip_pin_swap }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 {*}$hold_repair_options
     set_dont_use $hold_cells
     detailed_placement
 

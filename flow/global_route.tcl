@@ -30,7 +30,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
