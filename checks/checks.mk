@@ -69,3 +69,29 @@ check-xprop-bad:
 check-scan-bad:
 	$(call need,SIM_GATES_RUN)
 	! python3 checks/scan_shift.py $(CASES)/scan_shift/westbury_tile.v --sim '$(call SIM_GATES_RUN,{files},{top})'
+
+# Layout reports, read from a stage that is already built
+REPORT_STAGE ?= final/final
+REPORT_CORNER ?= FF
+REPORT_DIR ?= $(BUILD)/reports
+REPORT_CONSTRAINTS ?= constraints
+report_level = $(if $(filter tile,$(1)),westbury_tile,westbury)
+
+.PHONY: report-ports report-ports-tile report-ports-top report-hold report-hold-tile report-hold-top
+
+report-ports: report-ports-tile report-ports-top
+
+report-hold: report-hold-tile report-hold-top
+
+report-ports-tile report-ports-top: report-ports-%:
+	$(call need,PNR)
+	@mkdir -p $(REPORT_DIR)
+	$($(call report_level,$*)_ENV) FLOW_SDC=$(REPORT_CONSTRAINTS)/$(call report_level,$*).sdc \
+	    REPORT_DIR=$(REPORT_DIR) REPORT_STAGE=$(REPORT_STAGE) $(PNR) checks/port_reach.tcl
+
+report-hold-tile report-hold-top: report-hold-%:
+	$(call need,PNR)
+	@mkdir -p $(REPORT_DIR)
+	$($(call report_level,$*)_ENV) FLOW_SDC=$(REPORT_CONSTRAINTS)/$(call report_level,$*).sdc \
+	    REPORT_DIR=$(REPORT_DIR) REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$(REPORT_CORNER) \
+	    REPORT_SPEF=$(BUILD)/signoff/$(call report_level,$*)/parasitics/$(REPORT_CORNER).spef $(PNR) checks/hold_buffers.tcl
