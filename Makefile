@@ -193,15 +193,44 @@ views-top: views-tile $(addprefix $(W)/views/westbury,.lef _slow.lib _typical.li
 check-floorplan-top: views-tile $(W)/floorplan_check.txt
 view-top: $(W)/6_place.png
 
-# Hand-off views of both levels; the SPEF files are sign-off's extraction, so run make signoff first
+# Hand-off views of both levels, with sign-off's extraction, so run make signoff first
 SIGNOFF ?= signoff
 HANDOFF := $(BUILD)/views
 corners := slow typical fast
+handoff_modes := func shift
+HANDOFF_CONSTRAINTS ?= constraints
+STA ?= sta
 
-.PHONY: views signoff
-views: gds-tile views-tile gds-top views-top
+# Sign-off's SPEF is never built here
+$(BUILD)/signoff/%.spef:
+	@echo "no $@: run make signoff first"; exit 1
+
+# Self-contained SDC of a level and mode, from the final layout with sign-off's SS and FF extraction
+# $(1) level
+define handoff_rules
+$$($(1)_DIR)/views/$(1).%.sdc: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/handoff_sdc.tcl $(HANDOFF_CONSTRAINTS)/$(1).sdc \
+	/opt/signoff/sdc.tcl $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef) $$($(1)_COMMON)
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(1),handoff_sdc_$$*,$$($(1)_ENV) SIGNOFF_MODE=$$* FLOW_SDC=$(HANDOFF_CONSTRAINTS)/$(1).sdc \
+	  FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/@CORNER@.spef FLOW_HANDOFF_SDC=$$@ $$(PNR) flow/handoff_sdc.tcl)
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$($(1)_DIR)/logs/handoff_sdc_$$*.log; then \
+	  rm -f $$@; echo "[$(1)] $(HANDOFF_CONSTRAINTS)/$(1).sdc names objects that the layout lacks"; exit 1; fi
+endef
+
+$(eval $(call handoff_rules,westbury_tile))
+$(eval $(call handoff_rules,westbury))
+
+handoff_sdcs := $(foreach level,westbury_tile westbury,$(foreach mode,$(handoff_modes),$(BUILD)/$(level)/views/$(level).$(mode).sdc))
+
+.PHONY: views handoff-collect handoff-timing handoff-timing-bad signoff
+# Collect the views, time them against sign-off, then list each file with its size and SHA-256
+views: handoff-timing
+	python3 flow/manifest.py $(HANDOFF)/westbury_tile $(HANDOFF)/westbury
+
+# Copy the views afresh, so that nothing stale stays in a level's folder
+handoff-collect: gds-tile views-tile gds-top views-top $(handoff_sdcs)
 	@for level in westbury_tile westbury; do \
-	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
 	  for spef in SS TT FF; do \
 	    test -f $(BUILD)/signoff/$$level/parasitics/$$spef.spef || \
 	      { echo "no $$spef.spef for $$level under $(BUILD)/signoff: run make signoff first"; exit 1; }; \
@@ -211,9 +240,29 @@ views: gds-tile views-tile gds-top views-top
 	  cp $(BUILD)/$$level/final/final.v $$out/$$level.v; \
 	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.pins $$out/; \
 	  for corner in $(corners); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
-	  cp constraints/$$level.sdc $$out/; \
+	  for mode in $(handoff_modes); do cp $(BUILD)/$$level/views/$$level.$$mode.sdc $$out/; done; \
 	  echo "[$$level] views in $$out"; \
 	done
+
+# Time the hand-off files alone at SS and FF, and compare with sign-off's reports
+handoff-timing: handoff-collect
+	python3 checks/handoff_timing.py --views $(HANDOFF) --signoff $(BUILD)/signoff --logs $(BUILD)/handoff_timing \
+	  --sta "$(STA)" --jobs $(THREADS)
+
+# The check must fail on the tile's func SDC with every input budget 5 ps later; it reads the other files from $(HANDOFF)
+handoff-timing-bad: $(BUILD)/westbury_tile/views/westbury_tile.func.sdc
+	@mkdir -p $(BUILD)/handoff_timing/bad
+	@awk '$$1 == "set_input_delay" && / -max / { $$2 = sprintf("%.6f", $$2 + 5) } { print }' \
+	  $< > $(BUILD)/handoff_timing/bad/westbury_tile.func.sdc
+	@echo "[case] hand-off timing with the tile's input budgets 5 ps later"
+	@if python3 checks/handoff_timing.py --views $(HANDOFF) --signoff $(BUILD)/signoff --logs $(BUILD)/handoff_timing/bad \
+	    --sta "$(STA)" --only westbury_tile:func:SS --sdc $(BUILD)/handoff_timing/bad/westbury_tile.func.sdc \
+	    > $(BUILD)/handoff_timing/bad/check.log 2>&1; then \
+	  cat $(BUILD)/handoff_timing/bad/check.log; echo "[case] the check passed a bad SDC"; exit 1; fi
+	@cat $(BUILD)/handoff_timing/bad/check.log
+	@grep -q '^FAIL hand-off timing: westbury_tile func SS: setup differs by' $(BUILD)/handoff_timing/bad/check.log || \
+	  { echo "[case] the check failed for another reason"; exit 1; }
+	@echo "[case] the check failed as expected"
 
 # Pictures of the routed layouts, committed under doc/images
 .PHONY: pictures
