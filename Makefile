@@ -276,14 +276,16 @@ doc/images/westbury.png: $(W)/final/final.def flow/picture.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,westbury,picture,PICTURE_LEFS="$(westbury_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.45 $(DRAW) flow/picture.tcl)
 
-# Rebuild both levels to GDS, sign off the tile and then the top, prove the routed netlists against the RTL,
-# then run the project's own checks
+# Rebuild both levels to GDS, sign off the tile and then the top with the release bars, prove the routed
+# netlists against the RTL, run the project's own checks, then collect and check the hand-off views
+SIGNOFF_FLAGS ?= --release
 signoff: gds-tile views-tile gds-top views-top
 	@status=0; \
-	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/westbury.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/westbury.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 include checks/checks.mk

@@ -192,12 +192,12 @@ Clocks, resets and scan
      - shift enable; must be 0 in functional operation
    * - ``scan_in``
      - in
-     - 19
-     - chain inputs (chains 0 to 15 run through the tiles, 16 and 17 through
-       the strip's ``clk`` registers, 18 through its ``cfg_clk`` registers)
+     - 21
+     - chain inputs (chains 0 to 15 run through the tiles, 16 to 19 through
+       the strip's ``clk`` registers, 20 through its ``cfg_clk`` registers)
    * - ``scan_out``
      - out
-     - 19
+     - 21
      - chain outputs
 
 Groups and pixels
