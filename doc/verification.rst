@@ -252,19 +252,20 @@ clocks and resets and against clock-domain crossings cannot be used with
 two clocks, so it is off at the top. Glitches and crossings at the top
 are not checked by this proof.
 
-The run below was made with ``THREADS=4`` on the t6 and w7 layouts, as
-rebuilt by the release run of commit ``c40028b`` (which gave the figures
-of t6 and w7), against the frozen RTL of ``94915f0``. The top's netlist
-includes the 580 hold buffers of w7's ECO stage. Time and peak memory are the checker's own
-figures. The whole ``make equiv-final`` took 32 s. Repeated runs of each
-proof differed from these by up to 2 s and 15 MB.
+The first runs were made with ``THREADS=4`` on the t6 and w7 layouts
+(as rebuilt by the release run of commit ``c40028b``) against the
+frozen RTL of ``94915f0``, and the second on the kept layouts t8 and w9
+against the RTL with 21 scan ports. The top's netlist of w7 includes the
+580 hold buffers of its ECO stage, and that of w9 the 38 of its own.
+Time and peak memory are the checker's own figures. Repeated runs of
+each proof differed from these by up to 2 s and 15 MB.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - layout
-     - instances
+     - cells
      - compare points (RTL, netlist)
      - box pins
      - open points
@@ -282,13 +283,31 @@ proof differed from these by up to 2 s and 15 MB.
      - 421 MB
    * - top
      - w7
-     - 19,418
+     - 19,402
      - 2,426, 23,466
      - 1,876
      - 0
      - equivalent
      - 12 s
      - 371 MB
+   * - tile
+     - t8
+     - 21,123
+     - 207, 12,839
+     - 0
+     - 0
+     - equivalent
+     - 22 s
+     - 476 MB
+   * - top
+     - w9
+     - 18,365
+     - 2,426, 23,466
+     - 1,876
+     - 0
+     - equivalent
+     - 22 s
+     - 387 MB
 
 Both proofs were decided at the first attempt and need no hints. With
 the staged synthesis as hints the tile took 6 s instead of 13 s, which
