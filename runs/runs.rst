@@ -8,7 +8,11 @@ the router's own timing of the extracted layout. Setup is at SS, hold the
 worst of SS, TT and FF in both modes. Runs t1 to t5 and w1 to w6 are
 built on commit ``90f4b3a`` with the flow changes that the record names;
 t6 and w7 are the clean rebuild of commit ``aaf4499`` (flow of
-``ba0a31b``, RTL of the freeze ``94915f0``). All use 8 threads.
+``ba0a31b``, RTL of the freeze ``94915f0``). Runs t7, t8 and w8 to w10
+are the closure runs of ``closure.rst``: t7 and w8 place with the ports
+in view (w8 with the strip's four ``clk`` chains), t8 and w9 add the
+chain bands and the hold repair that mends only the ends under the
+margin, and w10 is a trial that was not kept. All use 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +157,56 @@ t6 and w7 are the clean rebuild of commit ``aaf4499`` (flow of
      - 0
      - 3148
      - ``signoff_rebuild.rst``
+   * - t7
+     - tile
+     - GDS and views
+     - +16.4 (router)
+     - 0
+     - +7.3 (router)
+     - not kept
+     - not kept
+     - 3060
+     - ``closure.rst``
+   * - w8
+     - top
+     - GDS and views
+     - +72.7 (router)
+     - 0
+     - +9.0 (router)
+     - not kept
+     - not kept
+     - 3154
+     - ``closure.rst``
+   * - t8
+     - tile
+     - whole sign-off, PASS
+     - +25.8
+     - 0
+     - +8.4
+     - 1 track on 1 edge, none short
+     - 0
+     - 3021
+     - ``closure.rst``
+   * - w9
+     - top
+     - whole sign-off, PASS
+     - +89.1
+     - 0
+     - +6.4
+     - 22 tracks on 22 edges, none short
+     - 0
+     - 3081
+     - ``closure.rst``
+   * - w10
+     - top
+     - GDS and views, not kept
+     - +24.7 (router)
+     - 0
+     - +8.6 (router)
+     - not kept
+     - not kept
+     - not recorded
+     - ``closure.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run

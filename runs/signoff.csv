@@ -1,28 +1,28 @@
 name,figure,value
 westbury,bench_pixels_per_kclock,500
-westbury,cell_area_um2,3147.95
+westbury,cell_area_um2,3081.19
 westbury,core_area_um2,28196.7
 westbury,die_area_um2,76136.6
 westbury,excepted_endpoints,11204
 westbury,exceptions,5
-westbury,hold_slack_ns,0.010433
+westbury,hold_slack_ns,0.006353
 westbury,max_delays_ns,5.888
 westbury,period_ns,0.888
-westbury,power_mw,137.099
-westbury,setup_slack_ns,0.041326
-westbury,synth_cells,12646
-westbury,timed_endpoints,30854
-westbury,wire_length_um,206164
+westbury,power_mw,137.16
+westbury,setup_slack_ns,0.089077
+westbury,synth_cells,12658
+westbury,timed_endpoints,30858
+westbury,wire_length_um,209708
 westbury_tile,bench_pixels_per_kclock,500
-westbury_tile,cell_area_um2,3031.3
+westbury_tile,cell_area_um2,3021.24
 westbury_tile,core_area_um2,5044.1
 westbury_tile,die_area_um2,5125.74
 westbury_tile,excepted_endpoints,0
 westbury_tile,exceptions,1
-westbury_tile,hold_slack_ns,0.007738
+westbury_tile,hold_slack_ns,0.008409
 westbury_tile,period_ns,0.888
-westbury_tile,power_mw,10.3415
-westbury_tile,setup_slack_ns,0.015606
+westbury_tile,power_mw,10.3119
+westbury_tile,setup_slack_ns,0.025782
 westbury_tile,synth_cells,19776
 westbury_tile,timed_endpoints,16163
-westbury_tile,wire_length_um,82230.7
+westbury_tile,wire_length_um,88988.5
