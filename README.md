@@ -16,17 +16,17 @@ chained FMAs.
 Status
 ------
 
-Both levels are signed off. On the layouts built from a clean checkout of
-commit `aaf4499` (runs t6 and w7 in `runs/runs.rst`), `signoff run`
-gave SIGNOFF PASS for `westbury_tile` and for `westbury` (the top's
-second run, after the first failed only its record of older figures;
-see `runs/signoff_rebuild.rst`), and the
-project's own checks (`make checks`) passed, flat timing of the top with
-all eight tiles at SS and FF included. `make signoff` on a fresh clone of
-commit `c40028b` then rebuilt both levels and gave the same figures,
-with SIGNOFF PASS at both levels and every check passing, in 46 min 31 s. The RTL is frozen at commit
-`94915f0` (see `doc/plan.rst`, section RTL freeze). Nothing stands in
-`signoff/pending`.
+Both levels are signed off. On the layouts of runs t8 (tile) and w9 (top)
+in `runs/runs.rst`, whose flow and RTL are those of commit `3d16b96`, `signoff run` gave SIGNOFF
+PASS for `westbury_tile` (27 checks) and for `westbury` (29 checks), the
+routed netlists of both levels were proved equal to the RTL
+(`make equiv-final`), the project's own checks passed (`make checks`,
+flat timing of the top with all eight tiles at SS and FF included), and
+the hand-off views timed alone matched sign-off within 0.35 ps
+(`make views`). The record is `runs/closure.rst`. The RTL is frozen at
+commit `94915f0` (see `doc/plan.rst`, section RTL freeze), apart from
+the top's scan port width, which `b870692` took from 19 to 21 chains.
+Nothing stands in `signoff/pending`.
 
 Closed:
 
@@ -38,15 +38,23 @@ Closed:
   tile array, four-state and scan-shift checks, coverage and the RTL
   freeze;
 - the two cases of the second review of the plan (S1 and S2 in
-  `doc/design_review.rst`).
+  `doc/design_review.rst`);
+- placement with the ports in view and the tile's chain registers in
+  bands at their edges, hold repair that pads no end that meets its
+  margin (the top's hold buffers fell from 5.18% to 2.01% of cell area),
+  an ECO hold margin set from the gap between the router's hold and
+  sign-off's, four strip `clk` scan chains, proofs of both routed
+  netlists against the RTL, and hand-off views with a self-contained SDC
+  for each mode (`runs/closure.rst`).
 
 Open and noted:
 
-- The tile's sign-off equivalence rests 397 of its 9,636 compare points
-  (partial-product registers of the first attribute FMA among them) on
-  20,000 random cycles, so it is not a full proof. Equivalence at both
-  levels compares with `scan_en` at 0 and leaves the scan outputs out,
-  which the scan-shift check covers instead.
+- Sign-off's own `rtl` check of the tile rests 394 of its 9,636 compare
+  points on 20,000 random cycles. `make equiv-final` proves the routed
+  netlists of both levels against the RTL with no open point, with
+  `scan_en` at 0 and the scan outputs left out (the scan-shift check
+  covers the chains). The top's proof takes each tile as a box and
+  checks no glitch or clock crossing (see `doc/verification.rst`).
 - Mutants that survive the bench are listed with the reason they are
   judged unobservable in `doc/verification.rst`: tile 1 and 30, top 11,
   26 and 105.
@@ -57,39 +65,48 @@ Open and noted:
   the requirements' estimates. A tile synthesizes to 19,776 cells with
   two attribute pipelines, the most allowed, and the plan gives that
   size. No logic is added to reach the estimate.
+- Flat FF hold is +3.4 ps, at the port path `attr_ready` to
+  `u_output.attr_valid`, because flat timing counts the port budgets from
+  the mean arrival of every register of the chip. The top's global route
+  left 22 tracks of overflow, which detailed routing cleared.
+- The hand-off SDC names one reference register for each clock, nearest
+  the mean arrival at SS and FF, so its budgets can differ from
+  sign-off's by a fraction of a picosecond (0.35 ps at most on t8 and
+  w9). TT is not compared.
 
 Targets and results
 -------------------
 
-Figures come from runs t6 (tile) and w7 (top) on commit `aaf4499`,
-from the sign-off run unless the source column names one of the
-project's checks (`make checks` on the same layouts). Estimates rest on
-the SRAMs' typical-only view (see `doc/integration.rst`).
+Figures come from runs t8 (tile) and w9 (top), from the sign-off run
+unless the source column names one of the project's checks (`make
+checks` on the same layouts). Estimates rest on the SRAMs' typical-only
+view (see `doc/integration.rst`).
 
 | target (requirements) | limit | tile | top | source |
 | --- | --- | --- | --- | --- |
-| setup at SS, 888 ps, 27 ps uncertainty, 5% OCV | slack >= 0 | +15.6 ps | +41.3 ps | sign-off `slack` |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.7 ps | +10.4 ps | sign-off `slack` |
-| flat timing of the top with eight tiles, SS | slack >= 0 | | setup +28.2 ps, hold +24.0 ps | `check-flat-ss` |
-| flat timing of the top with eight tiles, FF | slack >= 0 | | setup +221.5 ps, hold +7.7 ps | `check-flat-ff` |
-| tile-to-tile chain paths (896), SS and FF | slack >= 0 | | setup +424.3 ps, hold +87.5 ps (worst of both) | `check-flat` |
-| clock insertion across the hierarchy | <= 595 ps | | 298.4 ps at SS | `check-flat-ss` |
-| clock skew across the hierarchy | <= 100 ps | | 40.9 ps at SS | `check-flat-ss` |
+| setup at SS, 888 ps, 27 ps uncertainty, 5% OCV | slack >= 0 | +25.8 ps | +89.1 ps | sign-off `slack` |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps | +6.4 ps | sign-off `slack` |
+| flat timing of the top with eight tiles, SS | slack >= 0 | | setup +25.6 ps, hold +8.5 ps | `check-flat-ss` |
+| flat timing of the top with eight tiles, FF | slack >= 0 | | setup +231.9 ps, hold +3.4 ps | `check-flat-ff` |
+| tile-to-tile chain paths (896), SS and FF | slack >= 0 | | setup +466.7 ps, hold +73.9 ps (worst of both) | `check-flat` |
+| clock insertion across the hierarchy | <= 595 ps | | 321.8 ps at SS | `check-flat-ss` |
+| clock skew across the hierarchy | <= 100 ps | | 54.9 ps at SS | `check-flat-ss` |
 | throughput at C = 13 | >= 500 pixels per 1,000 clocks | | 500 | sign-off `bench`, `FIGURE pixels_per_kclock` |
-| tile outline and utilization | about 1:2, 60% | 50.76 x 100.98 um (5,125.7 um2), 60.7% | | `check-mix` |
-| top outline | | | 452.63 x 168.21 um (76,137 um2) | sign-off `size` |
-| cells at first synthesis | 28,000 a tile, 16,000 the top (estimates) | 19,776 | 12,646 | synthesis |
-| SLVT share of cells | <= 28% | 0.0% | 3.8% | `check-mix` |
-| hold-buffer share of cell area | < 8% | 1.25% | 5.18% | `check-mix` |
-| static IR drop per rail, 3% shared | tile 0.5%, top 2.5% | 0.230% | 0.919% VDD, 0.899% VSS (estimate) | sign-off `ir` |
+| tile outline and utilization | about 1:2, 60% | 50.76 x 100.98 um (5,125.7 um2, goal 5,180), 60.5% | | `check-mix`, sign-off `goals` |
+| top outline | | | 452.63 x 168.21 um (76,137 um2, goal 76,900) | sign-off `size`, `goals` |
+| cells at first synthesis | 28,000 a tile, 16,000 the top (estimates) | 19,776 | 12,658 | synthesis |
+| SLVT share of cells | <= 28% | 0.0% | 4.8% | `check-mix` |
+| hold-buffer share of cell area | < 8% | 0.98% | 2.01% | `check-mix` |
+| static IR drop per rail, 3% shared | tile 0.5%, top 2.5% | 0.331% | 0.916% (estimate) | sign-off `ir` |
 | channels between tiles | <= 8 um | | 5.064 um | `check-array` |
 | tile-to-tile nets straight, channel + 2 um | straight, <= channel + 2 um | | 896 of 896 straight, longest 5.088 um | `check-array` |
 | routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | pass | pass | sign-off `routing` |
 | DRC and LVS | no class beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
 | line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| routed netlist equal to the RTL | proof, no open point | equivalent | equivalent | `equiv-final` |
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
-| scan shift through every chain | | 2 chains, pass | 19 chains, 19,655 bits, pass | `check-scan` |
-| power at TT on the workload | | 10.34 mW | 137.1 mW (estimate) | sign-off `power` |
+| scan shift through every chain | | 2 chains of 1,579, pass | 21 chains, longest 1,579, pass | `check-scan` |
+| power at TT on the workload | | 10.31 mW | 137.2 mW (estimate) | sign-off `power` |
 | CI time | about 20 minutes | | 15 min 57 s on a fresh clone of `01ac376` | `.ci/run` |
 
 Building and testing
@@ -107,8 +124,10 @@ of commit `01ac376` with an empty `HOME` and 8 threads.
 | --- | --- |
 | `make` | both levels through placement and their floorplan checks |
 | `make final-tile final-top` | both levels through routing, ECO, GDS and views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top, then the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --release` on the tile and the top, the routed-netlist proofs, the project's own checks and the views |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC by mode, pins) with a manifest, timed alone against sign-off |
+| `make equiv-final` | proofs of both routed netlists against the RTL |
+| `make report-ports report-hold` | port reach by port group and hold buffers by endpoint group |
 | `make checks` | flat timing of the top with all eight tiles, cell mix, tile array, four-state simulation, scan shift |
 | `make test-one-pipe` | the bench built with one attribute pipeline |
 | `make pictures` | the layout pictures in `doc/images` from the routed tile and top |
