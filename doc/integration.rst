@@ -1,77 +1,720 @@
 Westbury-BCI integration notes
 ==============================
 
-These notes are for the engineer who places ``westbury`` in the pixel
-front end. The ports and their behaviour are specified in the
-Westbury-BCI interface document; the structure and budgets are in the
-Westbury-BCI plan.
+``westbury`` is a hard block of 452.628 x 168.21 um on ASAP7 that
+interpolates perspective-correct FP32 attributes for eight pixels at a
+time. Eight identical ``westbury_tile`` macros stand in one row along its
+north edge, above a strip that holds the quad queue, six 256x32
+coefficient SRAMs, the feeder, the result deskew, two 64x256 output SRAMs
+and the register port. The core clock ``clk`` runs at 888 ps (1.125 GHz at
+SS, 0.63 V, 100 C), and the register port runs on a separate clock,
+``cfg_clk``.
+The ports and the protocol are specified in ``doc/interface.rst``.
 
-Hand-off views
---------------
+Release 1.0 is the tile of run t8 and the top of run w9, both built from
+the flow and RTL of commit ``3d16b96``. Whole sign-off runs gave SIGNOFF
+PASS for both layouts, and the project checks passed on them (see
+``runs/closure.rst``). Every figure below names the run that made it.
 
-``make views`` builds the views of both levels and collects them under
-``build/views/westbury_tile`` and ``build/views/westbury``. It takes the
-SPEF files from sign-off's extraction, so run ``make signoff`` first.
-The table gives where each view is built.
+Views
+-----
+
+``make views`` collects the hand-off files of each level in
+``build/views/westbury/`` and ``build/views/westbury_tile/``. It takes the
+SPEF files from the extraction of sign-off, so it runs after sign-off,
+and ``make signoff`` ends with it.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - tile (``westbury_tile``)
-     - top (``westbury``)
-   * - GDS
-     - ``build/westbury_tile/final/final.gds``
-     - ``build/westbury/final/final.gds``
-   * - LEF
-     - ``build/westbury_tile/views/westbury_tile.lef``
-     - ``build/westbury/views/westbury.lef``
-   * - Liberty (slow, typical, fast)
-     - ``build/westbury_tile/views/westbury_tile_*.lib``
-     - ``build/westbury/views/westbury_*.lib``
-   * - netlist
-     - ``build/westbury_tile/final/final.v``
-     - ``build/westbury/final/final.v``
-   * - SPEF
-     - ``build/signoff/westbury_tile/parasitics/``
-     - ``build/signoff/westbury/parasitics/``
-   * - SDC
-     - ``constraints/westbury_tile.sdc``
-     - ``constraints/westbury.sdc``
+   * - file
+     - how it is made
+     - corners and modes
+   * - ``LEVEL.gds``
+     - streamed by KLayout from the final DEF, with the GDS of the cells and,
+       at the top, the tile's GDS. The SRAMs are drawn from their LEF
+       (pins and obstructions only), because the platform has no layout
+       for them.
+     - none
+   * - ``LEVEL.lef``
+     - abstract of the final database, with each layer that the block
+       uses obstructed over the whole outline
+     - none
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of the routed block with the extraction of the flow,
+       one corner a session, from the constraints without their driving
+       cells (a driver on the clock port would add its delay to every arc)
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, mode ``func``
+   * - ``LEVEL.v``
+     - final netlist, with scan flops, clock tree, hold buffers, taps and
+       fill
+     - none
+   * - ``LEVEL.SS.spef``, ``LEVEL.TT.spef``, ``LEVEL.FF.spef``
+     - sign-off's extraction of the final layout
+     - SS, TT, FF. ASAP7 has one set of extraction rules, so the three
+       files are identical and the corners differ only in their Liberty.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - written by ``flow/handoff_sdc.tcl`` from the final database with
+       the SS and FF extraction of sign-off loaded. Every budget is
+       resolved to a number, in ps and fF, and each port delay names its
+       reference register (``-reference_pin``), the register whose early
+       and late clock arrival stay nearest the mean at SS and FF. The
+       files source nothing else.
+     - ``func`` and ``shift``, for on-chip-variation timing at any corner
+   * - ``LEVEL.pins``
+     - all pin shapes of the final database (see `Pins`_)
+     - none
+   * - ``manifest.tsv``
+     - one row per file with its size in bytes and its SHA-256
+     - none
 
-Clocks and budgets
-------------------
+The SRAMs (``fakeram7_256x32`` and ``fakeram7_64x256``) have a single
+Liberty view, characterized at 0.7 V and 25 C, and all corners use it
+with a 10% early and late derate on the macros. The figures that rest on
+it are estimates: the timing of paths that start or end at an SRAM, the
+SRAMs' power, and their share of the top's IR drop. The tile contains no
+SRAM, so none of its figures depend on that view.
 
-``clk`` runs at 888 ps and ``cfg_clk`` at 5 ns, asynchronous to each
-other. The block assumes that the outside uses 45% of the ``clk`` period
-on the setup port, 40% on the quad port and 50% on the attribute port,
-counted from the mean clock arrival at the block's port registers, and
-40% of the ``cfg_clk`` period on the register port. Minimum input and
-output delays are 0.
+To time the block in your chip, read either its Liberty view of the
+corner, or its netlist with the SPEF and the SDC of the mode, the kit's
+RVT, LVT and SLVT libraries of the corner, the SRAMs' Liberty and the
+tile's Liberty of the same corner. ``make views`` times each level from
+these files at SS and FF in both modes before it writes the
+manifest, and fails if the worst setup or hold slack is more than 1 ps
+from that of sign-off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - 888 ps
+     - 5 ns
+     - 27 ps, 8 ps
+   * - ``cfg_clk``
+     - 5 ns, asynchronous to ``clk``
+     - 5 ns
+     - 27 ps, 8 ps
+
+Timing uses 5% on-chip variation on cells and nets. A path between the
+two clocks is bounded to one ``clk`` period without clock latency and
+has no hold check, because the register port passes its request and
+acknowledge through two-flop synchronizers and holds the other fields
+stable meanwhile.
+
+The table gives the insertion delay from each clock pin to the
+registers. For ``clk`` it covers the standard-cell registers of the strip
+and of the eight tiles, taken flat. The arrival at a register is the mean
+of its early and late arrival. The SRAM clock pins are left out, because
+the SRAMs are clocked about 50 ps early on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, latest
+     - earliest
+     - skew
+     - mean arrival at the registers of the top
+   * - ``clk``
+     - SS
+     - 321.8 ps
+     - 266.9 ps
+     - 54.9 ps
+     - 296.1 ps
+   * - ``clk``
+     - FF
+     - 187.0 ps
+     - 152.5 ps
+     - 34.5 ps
+     - 175.1 ps
+   * - ``cfg_clk``
+     - SS
+     - 62.9 ps
+     - 62.4 ps
+     - 0.5 ps
+     - 62.6 ps
+   * - ``cfg_clk``
+     - FF
+     - 37.4 ps
+     - 36.7 ps
+     - 0.6 ps
+     - 37.1 ps
+
+The insertion, earliest arrival and skew come from the flat timing check
+(``make check-flat``) of w9 with t8 in all eight tile positions, over 30,447
+``clk`` and 77 ``cfg_clk`` registers. The flat limits are 595 ps of
+insertion and 100 ps of skew. The mean arrival is the figure of sign-off
+over the registers of the top alone (w9). Of the flat insertion, the
+clock tree of the tile takes 132.2 ps at SS and 76.1 ps at FF, as the
+mean arrival from its ``clk`` pin (t8).
+
+The port budgets count from the mean clock arrival at the registers of
+the top, not from the clock pin, in sign-off and in the hand-off SDC
+alike. In the SDC of w9 the ``clk`` budgets count from
+``u_store.ram_addr[1][2]$_DFFE_PP_/CLK`` and the ``cfg_clk`` budgets from
+``u_regs.cfg_wdata[27]$_DFFE_PP_/CLK``. An input budget of 45% therefore
+means that the chip may take 45% of the period after that arrival and the
+block keeps the rest, and an output budget of 45% means that the output
+is valid at the pin by 55% of the period after it. Clock the chip's
+registers that face the block near that arrival, or count the difference
+into your own budget. All minimum delays are 0. Inputs are timed with a
+``BUFx8_ASAP7_75t_R`` driver and outputs with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - ports
+     - clock
+     - share of the period outside, ``func``
+     - share, ``shift``
+   * - setup write
+     - ``setup_valid``, ``setup_slot``, ``setup_row``, ``setup_data``,
+       ``setup_ready``
+     - ``clk``
+     - 45% (399.6 ps)
+     - 45%
+   * - quad
+     - ``quad_valid``, ``quad_x0``, ``quad_y0``, ``quad_cov0``,
+       ``quad_x1``, ``quad_y1``, ``quad_cov1``, ``quad_slot``,
+       ``quad_ready``
+     - ``clk``
+     - 40% (355.2 ps)
+     - 40%
+   * - attribute
+     - ``attr_ready``, ``attr_valid``, ``attr_data``, ``attr_mask``,
+       ``attr_slot``, ``attr_comp``, ``attr_last``
+     - ``clk``
+     - 50% (444.0 ps)
+     - 50%
+   * - core reset
+     - ``rst_n``
+     - ``clk``
+     - 40% (355.2 ps)
+     - 40%
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``cfg_rst_n``, ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     - 40% (2,000 ps)
+     - 40%
+   * - scan, chains 0 to 19
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 10% (88.8 ps)
+     - 40% (2,000 ps)
+   * - scan, chain 20
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``cfg_clk``
+     - 10% (500 ps)
+     - 40% (2,000 ps)
+   * - scan enable
+     - ``scan_en``
+     - ``clk`` and ``cfg_clk``
+     - held at 0
+     - 40% (2,000 ps)
+
+The budgets of the tile matter only if you time a tile alone. They are
+60% on ``chain_in_*`` (with a minimum of -40 ps, the skew allowed
+between neighbouring tiles), 75% on ``chain_out_*``, 70% on ``result_*``,
+50% on ``tile_index`` and ``rst_n``, and the same scan shares as the top.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each needs its clock
+running. Either may be asserted alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - what it resets
+     - what it keeps
+     - shortest pulse
+   * - ``rst_n``
+     - ``clk``
+     - the whole ``clk`` domain: quad queue, setup stage, groups in
+       flight, output buffer pointers and group records, ``CONTROL``,
+       the counters and every slot's C. Accepted transfers that have not
+       left are discarded.
+     - the coefficient rows in the SRAMs, and the register port's
+       handshake, so an acknowledged access stays acknowledged
+     - one ``clk`` cycle (one low sample)
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - the ``cfg_clk`` side of the handshake. ``reg_ack`` falls and
+       ``reg_req`` is ignored while it is low.
+     - registers, traffic and the whole ``clk`` domain
+     - one ``cfg_clk`` cycle
+
+From the first edge that samples ``rst_n`` low, ``setup_ready``,
+``quad_ready`` and ``attr_valid`` are 0 and no register access is made.
+The internal reset is stretched to at least four clocks and reaches the
+strip and all eight tiles through the same number of register stages, so
+the whole ``clk`` domain leaves it at the same edge. Clock gates are
+forced open during reset.
+
+The table counts clocks from the first rising edge that samples the reset
+high (edge 0). The ``clk`` figures were read from the RTL
+(``reset_control.v``, ``coef_store.v``, ``quad_queue.v`` and
+``reg_port.v``) and hold for any pulse length. The testbench agrees: in
+its ``reset`` test of w9's sign-off, the ready outputs rose 6 clocks after
+``rst_n`` rose, after a pulse of 30 clocks and after one of a single
+clock. ``doc/interface.rst`` guarantees the looser bound of 12 clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - after ``rst_n``
+     - after ``cfg_rst_n``
+   * - setup write
+     - ``setup_ready`` is 1 after edge 5, so the first write can be taken
+       at edge 6
+     - not affected
+   * - quad
+     - ``quad_ready`` is 1 after edge 5, so the first group can be taken
+       at edge 6
+     - not affected
+   * - attribute
+     - ``attr_valid`` stays 0 until the first group accepted after the
+       reset has passed through the tiles and the output buffer
+     - not affected
+   * - register port
+     - a request that waited through the reset is made at ``clk`` edge 5,
+       and ``reg_ack`` rises about three ``cfg_clk`` cycles later, once
+       the acknowledge has passed its synchronizer
+     - ``reg_req`` is sampled from edge 0 on, so a request raised in the
+       first cycle after the release is served normally. ``reg_ack``
+       then rises 4 to 12 ``cfg_clk`` cycles after ``reg_req``.
+
+At power-up, assert both resets with both clocks running. In
+``reg_port.v``, ``cfg_rst_n`` is the only reset of the request and
+acknowledge registers on the ``cfg_clk`` side, and the acknowledge flag
+on the ``clk`` side settles only once that request is known. A request
+held high through ``cfg_rst_n`` is served again after it as a new access,
+so a held write is made once or twice with the same data.
 
 Pins
 ----
 
-The setup, quad and attribute buses leave the south edge from west to
-east, each in the bit order of the unit that it faces. The register port,
-``cfg_clk``, ``cfg_rst_n`` and the scan ports are on the west edge.
-``clk`` and ``rst_n`` are at the centre of the south edge. Signals route
-on M1 to M7, and M8 and M9 carry power.
+Every signal pin of the top sits on the south or west edge, and the north
+and east edges have none. Pin shapes are 0.024 um wide and reach 0.084 um
+into the block, on the routing tracks of their layer (0.048 um pitch on
+M4 and M5). On the south edge the lowest bit of each bus is to the west,
+and on the west edge it is to the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+     - order
+   * - ``setup_valid``, ``setup_ready``, ``setup_slot``, ``setup_row``,
+       ``setup_data``
+     - south
+     - M5
+     - x 9.7 to 144.2
+     - as listed, ``setup_data`` word 0 westmost
+   * - ``quad_valid``, ``quad_ready``, ``quad_x0``, ``quad_y0``,
+       ``quad_cov0``, ``quad_x1``, ``quad_y1``, ``quad_cov1``,
+       ``quad_slot``
+     - south
+     - M5
+     - x 163.8 to 288.8
+     - as listed
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - x 225.4 and 227.2
+     - between ``quad_x1[0]`` and ``quad_x1[1]``, at the centre of the edge
+   * - ``attr_valid``, ``attr_ready``, ``attr_mask``, ``attr_slot``,
+       ``attr_comp``, ``attr_last``, ``attr_data``
+     - south
+     - M5
+     - x 308.0 to 443.3
+     - as listed, ``attr_data`` lane 0 westmost, so the lanes run west to
+       east as the tiles stand
+   * - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_ack``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - west
+     - M4
+     - y 2.2 to 34.5
+     - as listed, from the south
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - y 34.9 to 52.8
+     - as listed, from the south
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - whole height
+     - see `Power`_
+
+The pin file ``LEVEL.pins`` is plain text. Its first line is the header
+``pin direction layer x_min y_min x_max y_max``, and each further line
+gives one pin shape: the port name with its bit index, ``input``,
+``output`` or ``inout``, the layer, and the shape's corners in um from
+the lower left corner of the outline. The lines are sorted by name in
+dictionary order (``reg_wdata[2]`` before ``reg_wdata[10]``), and a supply
+net has one line for each of its straps. For example::
+
+   pin direction layer x_min y_min x_max y_max
+   clk input M5 225.408 0.000 225.432 0.084
+   reg_addr[0] input M4 0.000 4.320 0.084 4.344
+
+The chain pins of the tile are on M4, each ``chain_in`` pin on the west
+edge at the same height as its ``chain_out`` partner on the east edge,
+from ``chain_in_data[0]`` at the south through ``kind``, ``last`` and
+``pos`` to ``valid`` at the north. The other tile pins are on M5 in the
+middle half of its south edge.
 
 Scan
 ----
 
-``scan_en`` must be 0 in functional operation. The block has 19 chains:
-chains 0 to 15 run through the tiles (chain k through tile k/2), 16 and
-17 through the strip's ``clk`` registers and 18 through its ``cfg_clk``
-registers. Scan flops have an inverting output, so a chain inverts at
-every flop; the chain lengths are listed in the build's scan report.
+Every flop of both levels is an ASAP7 ``SDFH`` scan flop with its scan
+enable on ``scan_en``, and each clock gate takes ``scan_en`` as its test
+enable, so all gated flops shift. ``scan_en`` must be 0 in functional
+operation, where the constraints hold it at 0. In mode ``shift``
+``scan_en`` is 1 and both clocks run at 200 MHz. ``scan_en`` is timed
+only against these 200 MHz clocks.
 
-SRAM views
-----------
+Each chain belongs to one clock. The tile stitches its flops by location
+into two chains, the west half and the east half. The top brings the
+sixteen tile chains out as chains 0 to 15, so chain k runs through tile
+k/2. It splits the strip's ``clk`` flops by x into chains 16 to 19, from
+west to east, and puts its ``cfg_clk`` flops on chain 20. The lengths
+were written by ``flow/scan_stitch.tcl`` in ``scan_chains.rpt`` of the
+tile's run t8 and the top's run w9.
 
-The SRAMs (``fakeram7_256x32`` and ``fakeram7_64x256``) come with one
-Liberty view, characterized at 0.7 V and 25 C, which every corner uses.
-Timing of the paths that start or end at an SRAM, and the SRAMs' share of
-power and static IR drop, are therefore estimates. The top's power
-assumes 1.5 mW for each 256x32 macro and 5 mW for each 64x256 macro.
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ports
+     - part
+     - bit at ``scan_out``
+   * - 0
+     - ``clk``
+     - 1,579
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``u_tile0``, its chain 0 (west half)
+     - inverted
+   * - 1
+     - ``clk``
+     - 1,579
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``u_tile0``, its chain 1 (east half)
+     - inverted
+   * - 2
+     - ``clk``
+     - 1,579
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``u_tile1``, its chain 0 (west half)
+     - inverted
+   * - 3
+     - ``clk``
+     - 1,579
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``u_tile1``, its chain 1 (east half)
+     - inverted
+   * - 4
+     - ``clk``
+     - 1,579
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``u_tile2``, its chain 0 (west half)
+     - inverted
+   * - 5
+     - ``clk``
+     - 1,579
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``u_tile2``, its chain 1 (east half)
+     - inverted
+   * - 6
+     - ``clk``
+     - 1,579
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``u_tile3``, its chain 0 (west half)
+     - inverted
+   * - 7
+     - ``clk``
+     - 1,579
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``u_tile3``, its chain 1 (east half)
+     - inverted
+   * - 8
+     - ``clk``
+     - 1,579
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``u_tile4``, its chain 0 (west half)
+     - inverted
+   * - 9
+     - ``clk``
+     - 1,579
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``u_tile4``, its chain 1 (east half)
+     - inverted
+   * - 10
+     - ``clk``
+     - 1,579
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``u_tile5``, its chain 0 (west half)
+     - inverted
+   * - 11
+     - ``clk``
+     - 1,579
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``u_tile5``, its chain 1 (east half)
+     - inverted
+   * - 12
+     - ``clk``
+     - 1,579
+     - ``scan_in[12]``, ``scan_out[12]``
+     - ``u_tile6``, its chain 0 (west half)
+     - inverted
+   * - 13
+     - ``clk``
+     - 1,579
+     - ``scan_in[13]``, ``scan_out[13]``
+     - ``u_tile6``, its chain 1 (east half)
+     - inverted
+   * - 14
+     - ``clk``
+     - 1,579
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``u_tile7``, its chain 0 (west half)
+     - inverted
+   * - 15
+     - ``clk``
+     - 1,579
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``u_tile7``, its chain 1 (east half)
+     - inverted
+   * - 16
+     - ``clk``
+     - 1,296
+     - ``scan_in[16]``, ``scan_out[16]``
+     - west part of the strip, with the coefficient store and setup
+       stage, the feeder, the ``clk`` side of the register port and the
+       western deskew lanes
+     - not inverted
+   * - 17
+     - ``clk``
+     - 1,296
+     - ``scan_in[17]``, ``scan_out[17]``
+     - quad queue and deskew lanes
+     - not inverted
+   * - 18
+     - ``clk``
+     - 1,296
+     - ``scan_in[18]``, ``scan_out[18]``
+     - deskew lanes, the rest of the quad queue and the input side of
+       the output buffer
+     - not inverted
+   * - 19
+     - ``clk``
+     - 1,295
+     - ``scan_in[19]``, ``scan_out[19]``
+     - east part of the strip, with the output buffer, the drain and the
+       eastern deskew lanes
+     - inverted
+   * - 20
+     - ``cfg_clk``
+     - 77
+     - ``scan_in[20]``, ``scan_out[20]``
+     - the ``cfg_clk`` side of the register port
+     - inverted
+
+``SDFH`` has only an inverting output, and each flop's ``QN`` drives the
+next ``SI``, so the data inverts at every flop. A bit therefore leaves a
+chain inverted when the chain holds an odd number of flops. The
+scan-shift check (``make check-scan``) traced each chain of t8 and w9
+through the final netlists, found the lengths and the polarity of the
+table, and shifted a pattern through all 21 chains with no wrong bit.
+Loading the longest chain takes 1,579 shift clocks, 7.9 us at 200 MHz.
+
+Power
+-----
+
+Power is the figure of sign-off at TT on the workload run of the testbench
+(``test=workload``, C = 13 with ``attr_ready`` held high), with ``clk``
+at 888 ps and ``cfg_clk`` at 5 ns, on the final netlists with their
+extracted parasitics. Activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power at TT
+     - run
+   * - one tile
+     - 10.31 mW
+     - t8
+   * - eight tiles
+     - 82.50 mW
+     - t8 figure, counted eight times in w9
+   * - strip, standard cells
+     - 10.20 mW
+     - w9
+   * - six 256x32 SRAMs
+     - 28.01 mW (estimate), 19.01 mW from their Liberty and 1.5 mW
+       assumed for each
+     - w9
+   * - two 64x256 SRAMs
+     - 16.46 mW (estimate), 6.46 mW from their Liberty and 5 mW assumed
+       for each
+     - w9
+   * - strip in all
+     - 54.67 mW (estimate)
+     - w9
+   * - block
+     - 137.16 mW (estimate)
+     - w9
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+     - layer
+     - straps
+   * - top
+     - ``VDD`` and ``VSS``, 23 straps each
+     - M9
+     - vertical, 1.6 um wide over the whole height, 20 um apart for each
+       net. The first ``VSS`` strap starts at x = 1.47 um and the first
+       ``VDD`` strap at x = 4.07 um.
+   * - tile
+     - ``VDD`` and ``VSS``, 19 straps each
+     - M6
+     - horizontal, 0.288 um wide over the whole width, 5.4 um apart for
+       each net
+
+Inside the top, M1 and M2 rails feed the cells, with straps on M5 (2.7 um
+pitch), M6 (5.4 um) and M7 (10.8 um) and a mesh on M8 and M9 (20 um) over
+the whole die. The M7 straps join the mesh to the tiles' M6 pins. Connect
+your grid to all M9 straps of both nets.
+
+The static drop is computed with all supply pins held at the ideal
+supply, the tile's from its M6 straps and the top's from its M9 straps.
+The limit of 3% a rail is shared as 0.5% inside the tile and 2.5% in the
+top. Added, the two figures come to 1.24% on ``VDD`` and 1.23% on
+``VSS``. The drop in your grid up to the M9 straps comes on top of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - share of the limit
+     - worst place
+     - run
+   * - tile
+     - 0.326% (2.28 mV)
+     - 0.331% (2.31 mV)
+     - 0.5%
+     - 65% and 66%
+     - a clock buffer at (3.7, 78.8) um
+     - t8
+   * - top
+     - 0.916% (6.41 mV), estimate
+     - 0.897% (6.28 mV), estimate
+     - 2.5%
+     - 37% and 36%
+     - the coefficient SRAM ``u_store.u_set1_word1``
+     - w9
+
+Physical
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - layers used
+     - layers left free over the block
+   * - top (``westbury``)
+     - 452.628 x 168.21 um (76,136.6 um2), run w9
+     - M1 to M9, with signals on M2 to M7, supply rails on M1 and M2,
+       straps on M5 to M9 and pins on M4, M5 and M9
+     - none below the Pad layer
+   * - tile (``westbury_tile``)
+     - 50.76 x 100.98 um (5,125.7 um2), core 50.22 x 100.44 um, run t8
+     - M1 to M6, with signals on M2 to M6, supply rails on M1 and M2,
+       straps on M5 and M6 and pins on M4, M5 and M6
+     - M7 to M9, which the top uses for its supply straps and mesh
+
+The abstract of each level obstructs all layers that it uses over the
+whole outline, so nothing of yours may be routed over the top on M1 to
+M9. Reach the signal pins from outside the outline, on M5 along the south
+edge and on M4 along the west edge. The LEF declares no halo. Inside the
+top, a placement blockage covers the tile row and its channels, which
+hold no cells, and each SRAM keeps a 1 um halo.
+
+Known limits
+------------
+
+Release 1.0 leaves these points unproved or estimated.
+
+* The SRAMs have only a typical Liberty view, so the timing of paths that
+  touch an SRAM, the SRAMs' power and their share of IR drop are
+  estimates. The power assumes 1.5 mW for each 256x32 macro and 5 mW
+  for each 64x256 macro on top of what their Liberty gives.
+* The GDS holds the SRAMs as their LEF abstracts. The DRC and LVS of
+  sign-off take them as black boxes with only their pins.
+* The DRC deck of sign-off ran on a sample of windows, 36 of the tile's
+  66 (t8) and 157 of the top's 782 (w9). It does not judge the markers in
+  rules that stock blocks break too (11,743 in the tile and 98,294 in the
+  top). ASAP7 has no LVS deck, so LVS traces the metal and vias of the
+  GDS to the pins of the cells and extracts no device. At the top it
+  traces the tiles only to their pins.
+* The top is timed by the tile's Liberty views. Flat timing across the
+  eight tiles (``make check-flat``) is run in mode ``func`` at SS and FF
+  only, so mode ``shift`` is not timed flat.
+* Flat timing at FF reads a hold slack of +3.4 ps from ``attr_ready`` to
+  ``u_output.attr_valid`` (w9), where the top alone reads more than its
+  worst hold of +6.4 ps. The flat check counts the port budgets from the
+  mean arrival over all 30,447 ``clk`` registers, tiles included, so the
+  reference of the port moves.
+* The hand-off SDC names one reference register for each clock, so its
+  budgets can differ from sign-off's by a fraction of a picosecond
+  (0.35 ps at most on t8 and w9). ``make views`` compares SS and FF, not
+  TT.
+* Each of the eight tiles is counted at the power of tile 0 on the
+  workload. Power is given at TT only. The IR check is static and does
+  not judge current density.
+* The equivalence check that sign-off runs on the tile is not a full
+  proof. In t8, 394 of its 9,636 compare points (partial-product
+  registers of the first attribute FMA among them) rest on 64 random runs
+  of 20,000 cycles, which found no difference. ``make equiv-final``
+  proves the routed netlists of t8 and w9 against the RTL with no open
+  point.
+* Equivalence at both levels compares with ``scan_en`` at 0 and leaves
+  the scan outputs out. The scan-shift check covers the chains instead.
+* The top's equivalence proof takes each tile as equal to its RTL and
+  does not check glitches on clocks and resets or clock-domain crossings.
+  Sign-off checks the crossings by their structure only.
+* Mutants that survive the testbench are listed in the Westbury-BCI
+  verification document with the reason that each is judged
+  unobservable (tile 1 and 30, top 11, 26 and 105).
+* The testbench cannot see at which clock a staged setup write lands, and
+  it does not check that coefficient rows survive ``rst_n``.

@@ -361,9 +361,10 @@ Clock gates (``clock_gate``, an ASAP7 ICG with its test enable on
 ``scan_en``) stop idle FMA stages, deskew lanes and queue storage.
 Flip-flops are swapped to ASAP7 ``SDFH*`` scan flops after the floorplan
 and stitched by location after a first global placement, one clock
-domain for each chain. The tile has two chains. The top brings the
-sixteen tile chains out to its own scan ports and adds two chains for
-the strip's ``clk`` registers and one for its ``cfg_clk`` registers.
+domain for each chain. The tile has two chains. The top has 21 chains.
+It brings the sixteen tile chains out as chains 0 to 15 (chain k runs
+through tile k/2), and it puts the strip's ``clk`` registers on chains 16
+to 19 and its ``cfg_clk`` registers on chain 20.
 
 Floorplan
 ---------
