@@ -469,6 +469,12 @@ than 90% of lines and branches at both levels and the tile signed off.
 After the freeze an RTL change needs a reason from a report, a review or
 a failing test, named in its commit message.
 
+One change has followed. Commit ``b870692`` widened the top's
+``scan_in`` and ``scan_out`` from 19 to 21 bits, because the scan-shift
+check counted about 2,600 flops on each of the strip's two ``clk``
+chains against 1,579 on a tile's, so the strip set the shift time. The
+new bits are tied off in the RTL like the others, and no logic changed.
+
 Verification
 ------------
 

@@ -207,6 +207,36 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - not kept
      - not recorded
      - ``closure.rst``
+   * - r1
+     - tile
+     - release run on ``3d16b96``, record failed, stopped in the top's sign-off
+     - +25.8
+     - 0
+     - +8.4
+     - 1 track on 1 edge, none short
+     - 0
+     - 3021
+     - ``release.rst``
+   * - r2
+     - tile
+     - release run on ``87b8ec2``, PASS
+     - +25.8
+     - 0
+     - +8.4
+     - 1 track on 1 edge, none short
+     - 0
+     - 3021
+     - ``release.rst``
+   * - r2
+     - top
+     - release run on ``87b8ec2``, PASS
+     - +89.1
+     - 0
+     - +6.4
+     - 22 tracks on 22 edges, none short
+     - 0
+     - 3081
+     - ``release.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run

@@ -1,0 +1,116 @@
+Release run of 1.0 (r1, r2)
+===========================
+
+The release run is ``make signoff THREADS=8`` on a fresh clone with an
+empty ``build/`` (a link to a new folder under ``/var/cache``) and the
+locked limits beside the clone. It builds both levels to GDS and views,
+runs ``signoff run --release`` on the tile and then the top, proves the
+routed netlists against the RTL, runs ``make checks`` and then
+``make views``.
+
+First attempt (r1, commit ``3d16b96``)
+--------------------------------------
+
+The tile rebuilt to the same figures as t8, but its sign-off failed the
+record check::
+
+   FAIL  record       14 of 15 items passed, 0 s
+           fail wire_length_um: 88988, recorded as 82231 (within 1.64e+03)
+   SIGNOFF FAIL westbury_tile (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The clone predated ``fc0a084``, which renewed ``runs/signoff.csv`` from
+t8 and w9, so the record still held t6's figures. The closure
+changes lengthened the tile's wiring by 8%, more than the record's
+tolerance.
+The run was stopped during the top's sign-off and started again on a
+commit that holds the renewed record.
+
+Second attempt (r2, commit ``87b8ec2``)
+---------------------------------------
+
+The run passed every step in 47 min 45 s on 8 threads (the flow of both
+levels took 289 s of it). CI ran beside it on 4 threads for its first
+17 minutes::
+
+   SIGNOFF PASS westbury_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS westbury: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   [equiv] westbury_tile: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 15 s, peak 533 MB
+   [equiv] westbury: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 14 s, peak 562 MB
+   PASS flat timing SS: setup 25.6 ps, hold 8.5 ps, chain setup 466.7 ps, chain hold 182.8 ps, insertion 321.8 ps, skew 54.9 ps
+   PASS flat timing FF: setup 231.9 ps, hold 3.4 ps, chain setup 667.4 ps, chain hold 73.9 ps, insertion 187.0 ps, skew 34.5 ps
+   PASS cell mix: tile SLVT 0.0%, hold 0.98%, utilization 60.5%; top SLVT 4.8%, hold 2.01%
+   PASS tile array: widest channel 5.064 um, longest chain wire 5.088 um
+   PASS xprop: 415 cycles, no unknown control output
+   PASS scan shift westbury_tile: 2 chains, 98 bits
+   PASS scan shift westbury: 21 chains, 3664 bits
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.348 ps
+   wrote build/views/westbury_tile/manifest.tsv: 12 files, 131773543 bytes
+   wrote build/views/westbury/manifest.tsv: 12 files, 260261999 bytes
+
+The record check compared both levels with ``runs/signoff.csv`` and
+passed (16 of 16 figures at the top). Every figure equals that of t8 and
+w9, so the README's figures stand unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t8, w9
+     - release run
+   * - tile setup, hold (ps)
+     - +25.8, +8.4
+     - +25.8, +8.4
+   * - top setup, hold (ps)
+     - +89.1, +6.4
+     - +89.1, +6.4
+   * - flat SS setup, hold (ps)
+     - +25.6, +8.5
+     - +25.6, +8.5
+   * - flat FF setup, hold (ps)
+     - +231.9, +3.4
+     - +231.9, +3.4
+   * - cell area, tile and top (um2)
+     - 3,021.2, 3,081.2
+     - 3,021.2, 3,081.2
+   * - power at TT, tile and top (mW)
+     - 10.31, 137.16
+     - 10.31, 137.16
+   * - wire length, tile and top (um)
+     - 88,988, 209,710
+     - 88,988, 209,710
+
+Hand-off folder
+---------------
+
+Each level's folder holds twelve files and ``manifest.tsv``: 131,773,543
+bytes for the tile and 260,261,999 for the top, 392,035,542 in all. The
+manifest of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+   * - ``westbury.gds``
+     - 104,947,046
+   * - ``westbury.v``
+     - 27,977,959
+   * - ``westbury.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - 40,652,869 each
+   * - ``westbury_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 1,567,508, 1,558,194, 1,648,428
+   * - ``westbury.func.sdc``, ``westbury.shift.sdc``
+     - 240,778, 241,902
+   * - ``westbury.lef``, ``westbury.pins``
+     - 90,490, 31,087
+
+Against the views of the closure build, the netlists, Liberty files,
+LEF, pin lists and SDC files of both levels have the same SHA-256. The
+SPEF files differ only in their ``*DATE`` line. The GDS files have the
+same records, and the only records that differ are the library's and
+each structure's header, which carry the date (260 of the top's
+10,718,645 records and 164 of the tile's 3,235,569).
+
+Not run: the release run compares SS and FF in the hand-off timing
+check, not TT, and sign-off's DRC deck ran on 36 of the tile's 66 and
+157 of the top's 782 windows, as its sampling draws them.

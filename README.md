@@ -16,6 +16,14 @@ chained FMAs.
 Status
 ------
 
+This is release 1.0 (`doc/release.rst`). `make signoff` on a fresh
+clone of commit `87b8ec2` (release run r2, `runs/release.rst`) rebuilt
+both levels, gave SIGNOFF PASS with the release bars at both levels,
+proved both routed netlists against the RTL, passed every project check
+and wrote the hand-off views, in 47 min 45 s on 8 threads. Its figures
+equal those of the closure runs below, which the tables give. Later
+commits change only documents and records.
+
 Both levels are signed off. On the layouts of runs t8 (tile) and w9 (top)
 in `runs/runs.rst`, whose flow and RTL are those of commit `3d16b96`, `signoff run` gave SIGNOFF
 PASS for `westbury_tile` (27 checks) and for `westbury` (29 checks), the
@@ -46,6 +54,9 @@ Closed:
   sign-off's, four strip `clk` scan chains, proofs of both routed
   netlists against the RTL, and hand-off views with a self-contained SDC
   for each mode (`runs/closure.rst`).
+- release 1.0: the hand-off views of both levels with a manifest, a
+  self-contained SDC timed alone against sign-off, the integration notes
+  and the release run (`doc/release.rst`, `runs/release.rst`).
 
 Open and noted:
 
@@ -107,7 +118,7 @@ view (see `doc/integration.rst`).
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
 | scan shift through every chain | | 2 chains of 1,579, pass | 21 chains, longest 1,579, pass | `check-scan` |
 | power at TT on the workload | | 10.31 mW | 137.2 mW (estimate) | sign-off `power` |
-| CI time | about 20 minutes | | 15 min 57 s on a fresh clone of `01ac376` | `.ci/run` |
+| CI time | about 20 minutes | | 16 min 42 s on a fresh clone of `87b8ec2` (4 threads) | `.ci/run` |
 
 Building and testing
 --------------------
@@ -117,8 +128,9 @@ The test command is `make ci`. It runs the model's unit tests, the
 bench, coverage, mutants) at both levels, the tile's flow through global
 placement and scan stitching with a gate on its constraints, macros and
 supplies, equivalence of that netlist to the RTL, early sign-off of both
-levels and the floorplan check. It took 15 min 57 s on a fresh clone
-of commit `01ac376` with an empty `HOME` and 8 threads.
+levels and the floorplan check. It took 16 min 42 s on a fresh clone
+of commit `87b8ec2` with an empty `HOME` and 4 threads, beside the
+release run on 8.
 
 | command | what it does |
 | --- | --- |
@@ -154,7 +166,8 @@ Documents
 | `doc/interface.rst` | ports, registers, arithmetic and ordering rules |
 | `doc/design_review.rst` | review findings and the runs that cover them |
 | `doc/verification.rst` | bench runs, tests and mutant survivors |
-| `doc/integration.rst` | notes for chip integration |
+| `doc/integration.rst` | notes for chip integration: views, clocks, resets, pins, scan, power, physical, known limits |
+| `doc/release.rst` | release 1.0: contents, targets, open points, how to rebuild |
 | `runs/runs.rst` | the table of layout runs and their records |
 | `flow/README.rst` | the physical flow, stage by stage |
 | `checks/README.rst` | the project's own checks |
