@@ -56,7 +56,7 @@ and their worst port path (``attr_ready`` to
 ``u_output.drain_group[3]``) had +89.1 ps of setup slack in w9, against
 +41.3 ps in w7.
 
-.. list-table:: Port reach at the final stage (mean and largest distance from pin to register, um)
+.. list-table:: Port reach at the final stage (mean and largest distance from pin to register in um, and mean cells between them, hold buffers included)
    :header-rows: 1
 
    * - group
@@ -66,44 +66,44 @@ and their worst port path (``attr_ready`` to
      - t8, w9
    * - tile ``chain_in``
      - 128
-     - 13.0, 32.2
-     - 14.6, 35.8
-     - 3.3, 23.2
+     - 13.0, 32.2; 3.41
+     - 14.6, 35.8; 3.65
+     - 3.3, 23.2; 3.03
    * - tile ``chain_out``
      - 128
-     - 22.6, 59.3
-     - 22.3, 61.2
-     - 3.9, 24.5
+     - 22.6, 59.3; 1.00
+     - 22.3, 61.2; 1.00
+     - 3.9, 24.5; 1.00
    * - tile ``result_*``
      - 34
-     - 1.9, 7.9
-     - 1.7, 4.5
-     - 1.8, 6.9
+     - 1.9, 7.9; 1.00
+     - 1.7, 4.5; 1.00
+     - 1.8, 6.9; 1.00
    * - top ``setup_*``
      - 107
-     - 13.1, 105.0
-     - 23.3, 89.3
-     - 25.3, 93.9
+     - 13.1, 105.0; 4.02
+     - 23.3, 89.3; 3.62
+     - 25.3, 93.9; 2.56
    * - top ``quad_*``
      - 70
-     - 54.5, 188.5
-     - 62.4, 210.2
-     - 63.0, 199.2
+     - 54.5, 188.5; 4.19
+     - 62.4, 210.2; 3.36
+     - 63.0, 199.2; 2.73
    * - top ``attr_*``
      - 276
-     - 9.2, 151.9
-     - 8.8, 94.3
-     - 9.5, 228.7
+     - 9.2, 151.9; 1.70
+     - 8.8, 94.3; 2.04
+     - 9.5, 228.7; 2.04
    * - top ``reg_*``
      - 76
-     - 4.0, 32.0
-     - 6.4, 31.0
-     - 7.8, 29.6
+     - 4.0, 32.0; 1.97
+     - 6.4, 31.0; 2.13
+     - 7.8, 29.6; 2.17
    * - tile results into the strip
      - 272
-     - 11.1, 433.6
-     - 37.6, 411.8
-     - 41.5, 295.0
+     - 11.1, 433.6; 2.51
+     - 37.6, 411.8; 2.05
+     - 41.5, 295.0; 1.49
 
 With the ports in view the strip's registers spread between the tile
 row and the south pins, so the tile results travel further into the
@@ -139,6 +139,59 @@ remain have a cause in the constraints:
   strip's registers). The tile's own tree of about 85 ps covers most of
   that, and 127 buffers remain, against 629.
 - The tile's chain inputs follow from the neighbour skew (see above).
+
+.. list-table:: Worst FF hold path into each endpoint, medians of the three largest groups at the top (ps)
+   :header-rows: 1
+
+   * - group, layout
+     - launch clock
+     - capture clock
+     - data without hold buffers
+     - data needed
+     - ends short
+   * - scan-in pins, w7
+     - 153.7
+     - 178.1
+     - 36.8
+     - 28.4
+     - 210 of 841
+   * - scan-in pins, w9
+     - 160.5
+     - 185.3
+     - 36.1
+     - 31.3
+     - 228 of 290
+   * - tile results, w7
+     - 87.5
+     - 175.3
+     - 111.3
+     - 99.3
+     - 36 of 264
+   * - tile results, w9
+     - 87.1
+     - 194.5
+     - 106.5
+     - 114.4
+     - 86 of 104
+   * - setup ports (``u_store``), w7
+     - 151.1
+     - 176.8
+     - 15.1
+     - 38.7
+     - 208 of 302
+   * - setup ports (``u_store``), w9
+     - 165.1
+     - 185.4
+     - 17.1
+     - 30.6
+     - 209 of 294
+
+A tile launches at its clock pin, so its data delay includes the tile's
+own tree and clock-to-output. The w7 figures are from its final stage
+with sign-off's extraction, the w9 figures from its ``11_eco`` stage
+with the flow's extraction. Only endpoints that have a hold buffer are
+counted. In w9 most of the remaining buffers in each group serve an end
+that would miss without them, where in w7 most did not.
 
 .. list-table:: Hold buffers by group (buffers, area in um2)
    :header-rows: 1
