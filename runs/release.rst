@@ -79,6 +79,67 @@ w9, so the README's figures stand unchanged:
      - 88,988, 209,710
      - 88,988, 209,710
 
+Hand-off timing
+---------------
+
+``make views`` timed each level's final netlist with its SPEF and its
+self-contained SDC in a plain OpenSTA session, at SS and FF in both
+modes, and compared the worst slacks with sign-off's (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup, hand-off
+     - setup, sign-off
+     - hold, hand-off
+     - hold, sign-off
+   * - westbury_tile, func, SS
+     - 25.678
+     - 25.782
+     - 21.348
+     - 21.347
+   * - westbury_tile, func, FF
+     - 132.192
+     - 132.513
+     - 8.409
+     - 8.409
+   * - westbury_tile, shift, SS
+     - 1102.072
+     - 1101.917
+     - 21.348
+     - 21.347
+   * - westbury_tile, shift, FF
+     - 1160.192
+     - 1160.513
+     - 8.409
+     - 8.409
+   * - westbury, func, SS
+     - 89.158
+     - 89.077
+     - 22.482
+     - 22.598
+   * - westbury, func, FF
+     - 225.569
+     - 225.222
+     - 6.353
+     - 6.353
+   * - westbury, shift, SS
+     - 1498.267
+     - 1498.258
+     - 22.482
+     - 22.598
+   * - westbury, shift, FF
+     - 2218.174
+     - 2217.826
+     - 6.353
+     - 6.353
+
+The largest difference is 0.348 ps, at the top's FF setup. The SDC names
+one reference register for each clock, nearest the mean arrival at SS
+and FF, where sign-off places the budgets on the mean arrival of each
+corner's own session.
+
 Hand-off folder
 ---------------
 
