@@ -402,11 +402,51 @@ Registers live in the ``clk`` domain. Addresses are byte addresses.
        at 2^32
 
 A read of any other address returns 0 and a write to it has no effect.
-Both are acknowledged. When a write to a counter and an increment of that
-counter fall in the same clock, the written value is kept and the
-increment is lost. With ``FEED_ENABLE`` at 0, groups already issued
+Both are acknowledged. With ``FEED_ENABLE`` at 0, groups already issued
 finish and drain, and queued groups wait; setup writes to their slots
 wait too.
+
+Counter writes and counts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access is made at one rising edge of ``clk``, the access edge. It
+is the third rising edge of ``clk`` after the rising edge of ``cfg_clk``
+that first samples ``reg_req`` high (with ``reg_ack`` low), counting
+only ``clk`` edges strictly later than that ``cfg_clk`` edge. A read
+returns the value that the register held just before the access edge.
+
+A counter counts at one rising edge of ``clk`` for each event:
+
+* ``GROUPS`` adds 1 at the second rising edge after the edge at which a
+  group's last row is taken (``attr_valid``, ``attr_ready`` and
+  ``attr_last`` high).
+* ``KILLED_PIXELS`` adds a group's killed pixels two clocks after its
+  component 0 row arrives at the output buffer from the tiles. The
+  feeder issues groups on a 12-clock cycle, so for a group accepted by
+  an idle block the count lies a varying number of clocks after its
+  acceptance (76 to 87 at C = 1), depending on where in that cycle the
+  group is accepted. Groups
+  accepted at the same point of the cycle are counted a fixed number of
+  clocks after acceptance, which reads at successive access edges can
+  locate.
+
+A write to a counter replaces its value at the access edge. A count at
+an earlier edge is overwritten, and a count at a later edge adds to the
+written value. The outcome of a count at the access edge itself depends
+on the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - write of W at the edge of a count of N
+     - effect on a clear (W = 0)
+   * - 1.0
+     - W (the count is lost)
+     - up to eight killed pixels or one group are not counted
+   * - 1.1
+     - W + N, modulo 2^32
+     - every event is counted
 
 Handshake
 ~~~~~~~~~
