@@ -61,21 +61,21 @@ westbury_EQUIV_LIBS := $(EQUIV_LIBS) $(SRAM_LIBS)
 westbury_EQUIV_BOXES := westbury_tile
 
 # Netlist, reference and job of one level in a clean folder
-# $(1) level, $(2) folder
+# $(1) level, $(2) folder, and optionally $(3) database, $(4) RTL files, $(5) include folders
 define equiv_final_inputs
-	@test -f $(BUILD)/$(1)/final/final.odb || { echo "[equiv] $(BUILD)/$(1)/final/final.odb is missing"; exit 1; }
+	@test -f $(or $(3),$(BUILD)/$(1)/final/final.odb) || { echo "[equiv] $(or $(3),$(BUILD)/$(1)/final/final.odb) is missing"; exit 1; }
 	@rm -rf $(2)
 	@mkdir -p $(2)/in
 
-	@echo "[equiv] netlist from $(BUILD)/$(1)/final/final.odb"
-	@$($(1)_ENV) EQUIV_DB=$(BUILD)/$(1)/final/final.odb EQUIV_OUT=$(2)/in EQUIV_REMOVE='$(EQUIV_REMOVE)*' \
+	@echo "[equiv] netlist from $(or $(3),$(BUILD)/$(1)/final/final.odb)"
+	@$($(1)_ENV) EQUIV_DB=$(or $(3),$(BUILD)/$(1)/final/final.odb) EQUIV_OUT=$(2)/in EQUIV_REMOVE='$(EQUIV_REMOVE)*' \
 	  $(PNR) tools/equiv.tcl > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; exit 1; }
 	@grep -E '^(left out|removed)' $(2)/netlist.log | sed 's/^/[equiv]   /'
 
-	@echo "[equiv] reference of $(1) from the RTL$(if $($(1)_EQUIV_BOXES), with $($(1)_EQUIV_BOXES) as a box)"
+	@echo "[equiv] reference of $(1) from $(if $(4),$(firstword $(4)) and the rest of its RTL,the RTL)$(if $($(1)_EQUIV_BOXES), with $($(1)_EQUIV_BOXES) as a box)"
 	@$(REFERENCE) --top $(1) $(addprefix --lib ,$($(1)_EQUIV_LIBS)) $(addprefix --blackbox ,$($(1)_EQUIV_BOXES)) \
-	  --remove-port $(EQUIV_REMOVE) $(addprefix -I ,$($(1)_INCLUDES)) --findings $(2)/in/findings.txt -o $(2)/in/ref.v \
-	  $($(1)_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	  --remove-port $(EQUIV_REMOVE) $(addprefix -I ,$(or $(5),$($(1)_INCLUDES))) --findings $(2)/in/findings.txt -o $(2)/in/ref.v \
+	  $(or $(4),$($(1)_FILES)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 
 	@sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call equiv_quoted,$($(1)_EQUIV_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call equiv_quoted,$($(1)_EQUIV_CLOCKS))|" -e "s|@CONTROL_RULE@|$($(1)_EQUIV_CONTROL)|" \
@@ -118,3 +118,26 @@ equiv-final-bad:
 	  echo "[equiv]   $$changed"
 	$(call equiv_final_run,westbury_tile with one OR2,$(EQUIV_FINAL)/bad,NOT-EQUIVALENT)
 	@echo "[equiv] the check refuted the changed tile as expected"
+
+# Release 1.1: its routed top against its RTL, and release 1.0's routed top against the same RTL. The last must
+# differ, and must be equal once the changed registers' data inputs are cut in both, so that the patch changed
+# nothing but those registers.
+.PHONY: equiv-rev equiv-rev-start
+equiv-rev: rev-sources
+	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/$(REV),$(REV_DIR)/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
+	$(call equiv_final_run,$(REV),$(EQUIV_FINAL)/$(REV),EQUIVALENT)
+	@echo "[equiv] the revision's routed top equals its RTL"
+
+equiv-rev-start: rev-sources
+	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/$(REV)_start,$(W)/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
+	$(call equiv_final_run,release 1.0 against $(REV),$(EQUIV_FINAL)/$(REV)_start,NOT-EQUIVALENT)
+	@rm -rf $(EQUIV_FINAL)/$(REV)_cut
+	@mkdir -p $(EQUIV_FINAL)/$(REV)_cut/in
+	@cp $(EQUIV_FINAL)/$(REV)_start/job.yaml $(EQUIV_FINAL)/$(REV)_cut/
+	@cp $(EQUIV_FINAL)/$(REV)_start/in/ref.v.boxes $(EQUIV_FINAL)/$(REV)_cut/in/
+	@for design in ref netlist; do \
+	  python3 eco/cut_registers.py $(EQUIV_FINAL)/$(REV)_start/in/$$design.v $(addprefix --register ,$(REV_CUT)) \
+	    --out $(EQUIV_FINAL)/$(REV)_cut/in/$$design.v | sed 's/^/[equiv]   /' || exit 1; \
+	done
+	$(call equiv_final_run,release 1.0 against $(REV) with $(REV_CUT) cut,$(EQUIV_FINAL)/$(REV)_cut,EQUIVALENT)
+	@echo "[equiv] release 1.0 differs from the revision's RTL only in the next state of $(REV_CUT)"
