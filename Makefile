@@ -276,16 +276,29 @@ doc/images/westbury.png: $(W)/final/final.def flow/picture.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,westbury,picture,PICTURE_LEFS="$(westbury_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.45 $(DRAW) flow/picture.tcl)
 
-# Rebuild both levels to GDS, sign off the tile and then the top with the release bars, prove the routed
-# netlists against the RTL, run the project's own checks, then collect and check the hand-off views
+# Release 1.0: rebuild both levels to GDS, sign off the tile and then the top with the release bars, prove the
+# routed netlists against the RTL, run the project's own checks, then collect and check the hand-off views
 SIGNOFF_FLAGS ?= --release
-signoff: gds-tile views-tile gds-top views-top
+.PHONY: signoff-1.0
+signoff-1.0: gds-tile views-tile gds-top views-top
 	@status=0; \
 	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/westbury.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+# Release 1.1: rebuild release 1.0 at both levels, run the register port's ECO on its routed top, sign off the
+# tile and the revised top with the release bars, prove the routed netlists, run the project's own checks on the
+# revised top, then collect and check its hand-off views
+signoff: gds-tile views-tile gds-top views-top rev-gds rev-views
+	@status=0; \
+	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(REV).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final-tile equiv-rev equiv-rev-start || status=1; \
+	$(MAKE) --no-print-directory rev-checks || status=1; \
+	$(MAKE) --no-print-directory rev-views-manifest || status=1; \
 	exit $$status
 
 include checks/checks.mk
@@ -305,4 +318,5 @@ check-floorplan-bad:
 	  grep -qxF "$$line" $(BUILD)/check_floorplan_bad.log || { echo "[case] missing: $$line"; exit 1; }; \
 	done < tests/cases/checks/floorplan/expected.txt
 	@echo "[case] the check failed as expected"
+include eco/eco.mk
 include ci.mk

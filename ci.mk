@@ -51,8 +51,9 @@ ci-tools:
 	  if [ ! -d $(PLATFORM) ]; then echo "platform: $(PLATFORM) not found"; missing=1; fi; \
 	  exit $$missing
 
-ci-model:
+ci-model: rev-sources
 	python3 -m pytest -q model/
+	python3 -m pytest -q $(REV_SRC)/model/
 
 ci-fma32:
 	@mkdir -p $(CI_LOGS)
@@ -80,11 +81,13 @@ done; \
 exit $$failed
 endef
 
-ci-signoff:
+# Release 1.0's sources, and the revision's with the patches applied
+ci-signoff: rev-sources
 	@mkdir -p $(CI_LOGS)
 	@runs=; \
 	  $(call signoff_start,ci_tile,signoff/westbury_tile.toml --only $(CI_SIGNOFF_CHECKS)) \
 	  $(call signoff_start,ci_top,signoff/westbury.toml --only $(CI_SIGNOFF_CHECKS)) \
+	  $(call signoff_start,ci_$(REV),signoff/$(REV).toml --only $(CI_SIGNOFF_CHECKS)) \
 	  $(signoff_judge)
 
 ci-gate: flow-gate-tile check-flow-gate-bad

@@ -101,7 +101,7 @@ def run_case(args, case):
     row = {"case": case}
     start = time.monotonic()
     try:
-        row["signoff"] = signoff_slacks(os.path.join(args.signoff, level, "timing", mode, corner))
+        row["signoff"] = signoff_slacks(os.path.join(args.signoff, args.names.get(level, level), "timing", mode, corner))
         row["handoff"] = handoff_slacks(args, level, mode, corner)
         diffs = [hand - sign for hand, sign in zip(row["handoff"], row["signoff"])]
         row["diff"] = diffs
@@ -133,7 +133,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each timer run")
     parser.add_argument("--only", help="one case as LEVEL:MODE:CORNER")
     parser.add_argument("--sdc", help="SDC to use in place of the hand-off's, with --only")
+    parser.add_argument("--name", action="append", default=[], help="LEVEL=NAME: sign-off's folder of a level, "
+                        "where its configuration has another name")
     args = parser.parse_args()
+
+    args.names = {}
+    for pair in args.name:
+        level, _, name = pair.partition("=")
+        if level not in LEVELS or not name:
+            parser.error(f"--name takes LEVEL=NAME with a level of {', '.join(LEVELS)}")
+        args.names[level] = name
 
     cases = [(level, mode, corner) for level in LEVELS for mode in MODES for corner in CORNERS]
     if args.only:
