@@ -122,7 +122,7 @@ equiv-final-bad:
 # Release 1.1: its routed top against its RTL, and release 1.0's routed top against the same RTL. The last must
 # differ, and must be equal once the changed registers' data inputs are cut in both, so that the patch changed
 # nothing but those registers.
-.PHONY: equiv-rev equiv-rev-start
+.PHONY: equiv-rev equiv-rev-start equiv-rev-start-bad
 equiv-rev: rev-sources
 	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/$(REV),$(REV_DIR)/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
 	$(call equiv_final_run,$(REV),$(EQUIV_FINAL)/$(REV),EQUIVALENT)
@@ -141,3 +141,14 @@ equiv-rev-start: rev-sources
 	done
 	$(call equiv_final_run,release 1.0 against $(REV) with $(REV_CUT) cut,$(EQUIV_FINAL)/$(REV)_cut,EQUIVALENT)
 	@echo "[equiv] release 1.0 differs from the revision's RTL only in the next state of $(REV_CUT)"
+
+# With only the first counter cut, release 1.0 must still differ from the revision's RTL
+equiv-rev-start-bad: rev-sources
+	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/$(REV)_bad,$(W)/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
+	@for design in ref netlist; do \
+	  python3 eco/cut_registers.py $(EQUIV_FINAL)/$(REV)_bad/in/$$design.v --register $(firstword $(REV_CUT)) \
+	    --out $(EQUIV_FINAL)/$(REV)_bad/in/$$design.cut.v | sed 's/^/[equiv]   /' || exit 1; \
+	  mv $(EQUIV_FINAL)/$(REV)_bad/in/$$design.cut.v $(EQUIV_FINAL)/$(REV)_bad/in/$$design.v; \
+	done
+	$(call equiv_final_run,release 1.0 against $(REV) with only $(firstword $(REV_CUT)) cut,$(EQUIV_FINAL)/$(REV)_bad,NOT-EQUIVALENT)
+	@echo "[equiv] the check refuted release 1.0 with one counter left in, as expected"
