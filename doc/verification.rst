@@ -319,3 +319,94 @@ t6) and passes only if the checker finds a difference. On t6 it did, at
 ``result_data[0]``, in 36 s. By hand, an OR2 in place of an AND2 in the
 top and two swapped ``chain_in_data`` pins of ``u_tile1`` were also
 found to differ.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps a counter write in the clock of a count (see the
+interface document, section Counter writes and counts). Its RTL, model
+and bench are release 1.0's with the patches of ``eco/westbury_1_1/``
+applied to a copy under ``build/westbury_1_1/src/`` (``make
+rev-sources``), and ``signoff/westbury_1_1.toml`` judges that copy.
+
+The model patch adds ``counter_write``, which gives the written value
+plus the count that lands at the access edge, modulo 2^32, and the case
+``collide``: slot 5 with C = 1, one group with all eight pixels covered
+and five of them killed, and a table of twelve trials in
+``collide.trials``. Each trial names a counter, a written value (a
+clear, 0xFFFFFFFE for ``KILLED_PIXELS`` and 0xFFFFFFFF for ``GROUPS``,
+so that the sum wraps), the count edge one clock before, at or one clock
+after the access edge, and the value that ``counter_write`` gives.
+``model/test_counters.py`` adds 18 unit tests of the rule.
+
+The bench patch adds the trials to the ``regs`` run, so the bench still
+has twelve runs. The bench measures both clocks and predicts the access
+edge of each request from the rule of the interface document, skipping
+any ``cfg_clk`` edge with a ``clk`` edge within 50 ps. It finds the
+clock of the ``KILLED_PIXELS`` count after a group's acceptance by a
+binary search with reads, accepting every group at the same point of the
+feeder's 12-clock issue cycle, and then checks with reads on both sides
+of the found edge that the count lands there again. The ``GROUPS`` count
+is placed by the clock at which the bench takes the group's last row.
+Each trial writes the counter, reads it back and compares the value with
+the case's. The ``regs`` run grew from 4,900 to 10,400 clocks, and the
+twelve runs from 2.1 s to 2.4 s of simulation.
+
+The trials were run once on each RTL, with the patched bench and model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result of ``+test=regs``
+   * - release 1.0 (``rtl/reg_port.v``)
+     - fails the four trials at offset 0, for example ``BENCH FAIL:
+       collide: KILLED_PIXELS written with 00000000, count of 5 at offset
+       0: reads 00000000, expected 00000005``; the eight trials at
+       offsets -1 and +1 pass
+   * - release 1.1 (patched)
+     - all twelve trials pass, then ``BENCH PASS``
+
+Only the trials at offset 0 tell the releases apart, since a count one
+clock before the write is overwritten and one clock after it adds to the
+written value in both. The search relies on the bench accepting every
+group at the same point of the issue cycle, which holds while no
+``rst_n`` falls between the search and the trials. Where ``cfg_clk`` is
+a whole multiple of ``clk`` with a factor in common with 12, no trial
+can be placed and the run fails with ``no cfg_clk edge gives an access
+edge``. Sign-off runs the bench at 0.888 ns only.
+
+The source checks of ``signoff/westbury_1_1.toml`` (``--only
+function``) passed on the patched sources: 12 bench runs, gate
+simulation of the synthesized and the routed netlist (24 items), line
+coverage 100% (674 lines) and branch coverage 100% (304 branches), and
+mutants 28 of 30 and 19 of 20 in control logic caught. The survivors
+are release 1.0's top survivors 11, 26 and 105, for the reasons given
+above. No mutant of the draw falls on the changed lines of
+``reg_port.v``, which the collision trials cover.
+
+The revision's equivalence targets are in ``tools/equiv.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlist, reference
+     - expected and found
+   * - ``equiv-rev``
+     - release 1.1's routed top, patched RTL
+     - equivalent, 0 open points
+   * - ``equiv-rev-start``
+     - release 1.0's routed top, patched RTL
+     - not equivalent (a witness of 1,772 frames reads ``reg_rdata[0]``)
+   * - ``equiv-rev-start``
+     - the same, with the data inputs of ``u_regs.killed_pixels`` and
+       ``u_regs.groups`` driven from new ports in both
+     - equivalent, 0 open points
+   * - ``equiv-rev-start-bad``
+     - the same, with only ``u_regs.killed_pixels`` cut
+     - not equivalent
+
+Together the second and third rows show that the patch changed the next
+state of the two counters and nothing else. The first three rows ran on
+the layout of run e3 (``runs/eco_1_1.rst``).
