@@ -237,12 +237,47 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3081
      - ``release.rst``
+   * - e1
+     - top, release 1.1
+     - functional ECO, not kept
+     - +1.8 (router)
+     - 0
+     - +8.6 (router)
+     - not reported
+     - 0
+     - not recorded
+     - ``eco_1_1.rst``
+   * - e2
+     - top, release 1.1
+     - functional ECO, not kept
+     - -1.9 (router)
+     - not recorded
+     - +8.6 (router)
+     - not reported
+     - 0
+     - not recorded
+     - ``eco_1_1.rst``
+   * - e3
+     - top, release 1.1
+     - functional ECO, whole sign-off
+     - +30.4
+     - 0
+     - +6.4
+     - not reported
+     - 0
+     - 3095
+     - ``eco_1_1.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run
 t5 is t4's layout rebuilt on the RTL in which the assertions wait for the
 first reset: synthesis gave the same netlist, and the whole sign-off
 passed, gate-level runs and mutants included.
+
+Runs e1 to e3 are release 1.1's functional ECO on r2's top
+(``eco_1_1.rst``). The ECO routes only the touched nets incrementally
+and reports no overflow, and its own timing repair and sign-off cover
+the top alone.
 
 Overflow is the router's count at the end of global routing. For t6 and
 w7 the router gave it as tracks on gcell edges and reported no edge short

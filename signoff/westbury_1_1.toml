@@ -95,7 +95,7 @@ driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
 # The revision starts from release 1.0's routed top. The ECO removes the 233 cells that only the counters' old
-# next-state logic used (eco/westbury_1_1/expected.txt), so placement excepts exactly those.
+# next-state logic used (runs/eco_1_1.rst, expected difference), so placement excepts exactly those.
 [frozen]
 start = "build/westbury/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
