@@ -13,6 +13,20 @@ westbury,setup_slack_ns,0.089077
 westbury,synth_cells,12658
 westbury,timed_endpoints,30858
 westbury,wire_length_um,209708
+westbury_1_1,bench_pixels_per_kclock,500
+westbury_1_1,cell_area_um2,3094.5
+westbury_1_1,core_area_um2,28196.7
+westbury_1_1,die_area_um2,76136.6
+westbury_1_1,excepted_endpoints,11204
+westbury_1_1,exceptions,5
+westbury_1_1,hold_slack_ns,0.006354
+westbury_1_1,max_delays_ns,5.888
+westbury_1_1,period_ns,0.888
+westbury_1_1,power_mw,137.163
+westbury_1_1,setup_slack_ns,0.030384
+westbury_1_1,synth_cells,12700
+westbury_1_1,timed_endpoints,30858
+westbury_1_1,wire_length_um,212226
 westbury_tile,bench_pixels_per_kclock,500
 westbury_tile,cell_area_um2,3021.24
 westbury_tile,core_area_um2,5044.1
