@@ -142,3 +142,18 @@ rev-views-manifest: rev-handoff-timing
 rev-checks: rev-sources
 	$(MAKE) --no-print-directory checks CHECK_TOP=$(REV_SIGNOFF) TOP_DEF=$(REV_DIR)/final/final.def \
 	  RTL_FILES="$(REV_FILES)" CHECK_BUILD=$(BUILD)/checks_$(REV)
+
+# The tile comparison must fail when one digest of release 1.0 differs
+.PHONY: rev-views-bad
+rev-views-bad:
+	@test -d $(REV_HANDOFF)/westbury_tile || { echo "no $(REV_HANDOFF)/westbury_tile: run make signoff first"; exit 1; }
+	@mkdir -p $(BUILD)/checks_$(REV)
+	@awk -F'\t' 'NR == 2 { $$2 = (substr($$2, 1, 1) == "f" ? "0" : "f") substr($$2, 2) } { print $$1 "\t" $$2 }' runs/manifests/release_1_0_westbury_tile.tsv \
+	  > $(BUILD)/checks_$(REV)/tile_digests_bad.tsv
+	@echo "[case] the tile's views against a release 1.0 digest with one changed hex digit"
+	@python3 eco/view_digest.py $(REV_HANDOFF)/westbury_tile --against $(BUILD)/checks_$(REV)/tile_digests_bad.tsv \
+	  > $(BUILD)/checks_$(REV)/tile_digests_bad.txt
+	@cat $(BUILD)/checks_$(REV)/tile_digests_bad.txt
+	@if grep -qvE '^views | same$$' $(BUILD)/checks_$(REV)/tile_digests_bad.txt; then \
+	  echo "[case] the comparison found the changed view, as expected"; \
+	else echo "[case] the comparison passed a changed view"; exit 1; fi
