@@ -22,6 +22,8 @@ EQUIVALENCE = $(EQUIV_TOOL) --config
 
 # Pictures of layouts, from the DEF
 DRAW = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+# Highlighting needs the GUI's session, still drawn off screen
+DRAW_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS)
 
 # Continuous integration and equivalence
 
