@@ -157,3 +157,12 @@ rev-views-bad:
 	@if grep -qvE '^views | same$$' $(BUILD)/checks_$(REV)/tile_digests_bad.txt; then \
 	  echo "[case] the comparison found the changed view, as expected"; \
 	else echo "[case] the comparison passed a changed view"; exit 1; fi
+
+# Picture of the new cells among release 1.0's, committed under doc/images
+.PHONY: rev-picture
+rev-picture: doc/images/westbury_1_1_eco.png
+
+doc/images/westbury_1_1_eco.png: $(REV_DIR)/final/final.def flow/eco_picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,$(REV),picture,PICTURE_LEFS="$(westbury_LEFS)" PICTURE_DEF=$< PICTURE_CELLS='eco1_*' PICTURE_OUT=$@ \
+	  PICTURE_RESOLUTION=0.04 $(DRAW_GUI) flow/eco_picture.tcl)
