@@ -91,8 +91,11 @@ define equiv_final_run
 	  || { tail -3 $(2)/run.log; echo "[equiv] $(1): see $(2)/run.log"; exit 1; }
 endef
 
-.PHONY: equiv-final equiv-final-tile equiv-final-top equiv-final-bad
-equiv-final: equiv-final-tile equiv-final-top
+# equiv-final proves the current release, 1.1: the tile, the revised top, and release 1.0's top against the
+# revised RTL. equiv-final-1.0 proves release 1.0's two levels.
+.PHONY: equiv-final equiv-final-1.0 equiv-final-tile equiv-final-top equiv-final-bad
+equiv-final: equiv-final-tile equiv-rev equiv-rev-start
+equiv-final-1.0: equiv-final-tile equiv-final-top
 
 # Only the final database is read, so the layout is never rebuilt from here
 equiv-final-tile:
