@@ -284,7 +284,7 @@ signoff-1.0: gds-tile views-tile gds-top views-top
 	@status=0; \
 	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/westbury.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory equiv-final-1.0 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
@@ -296,7 +296,7 @@ signoff: gds-tile views-tile gds-top views-top rev-gds rev-views
 	@status=0; \
 	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(REV).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory equiv-final-tile equiv-rev equiv-rev-start || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory rev-checks || status=1; \
 	$(MAKE) --no-print-directory rev-views-manifest || status=1; \
 	exit $$status
