@@ -32,6 +32,30 @@ difference before run e3's sign-off: the expected figures, with 5% more
 for added cells and rerouted nets to allow for the timing repair's
 buffers and the router's neighbours.
 
+Directed test on both RTLs
+--------------------------
+
+The bench patch adds twelve collision trials to the ``regs`` run
+(``doc/verification.rst``, section Release 1.1). It was run once on each
+RTL with the patched bench and model, by ``signoff run
+signoff/westbury_1_1.toml --only design,bench``, the first time on a copy
+whose ``rtl.patch`` was left out. On release 1.0's RTL the run fails at
+the four trials at offset 0::
+
+   [clock 7418] collide: killed pixels counted 83 clocks after acceptance
+   [clock 8211] collide: trial 1, KILLED_PIXELS written with fffffffe at edge 8099, count of 5 at offset 0: reads fffffffe, expected 00000003
+   BENCH FAIL: collide: KILLED_PIXELS written with fffffffe, count of 5 at offset 0: reads fffffffe, expected 00000003
+   BENCH FAIL: collide: KILLED_PIXELS written with 00000000, count of 5 at offset 0: reads 00000000, expected 00000005
+   BENCH FAIL: collide: GROUPS written with ffffffff, count of 1 at offset 0: reads ffffffff, expected 00000000
+   BENCH FAIL: collide: GROUPS written with 00000000, count of 1 at offset 0: reads 00000000, expected 00000001
+   BENCH FAIL: collide: 4 of 12 counter writes read back wrong (clock 10396)
+
+On the patched RTL every trial passes::
+
+   [clock 10182] collide: trial 10, GROUPS written with 00000000 at edge 10070, count of 1 at offset 0: reads 00000001, expected 00000001
+   [clock 10396] collide: 12 counter writes as expected, 40 cfg_clk edges skipped next to a clk edge
+   BENCH PASS
+
 Runs
 ----
 
