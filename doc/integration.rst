@@ -14,7 +14,98 @@ The ports and the protocol are specified in ``doc/interface.rst``.
 Release 1.0 is the tile of run t8 and the top of run w9, both built from
 the flow and RTL of commit ``3d16b96``. Whole sign-off runs gave SIGNOFF
 PASS for both layouts, and the project checks passed on them (see
-``runs/closure.rst``). Every figure below names the run that made it.
+``runs/closure.rst``). Release 1.1 is the same tile and the top of run
+e3, which is w9 after a functional ECO of the register port (see
+`Release 1.1`_). Every figure below names the run that made it, and
+figures of the top are release 1.0's unless that section changes them.
+
+Release 1.1
+-----------
+
+Release 1.1 changes what a counter write does when a count of that
+counter lands at the same ``clk`` edge (``doc/interface.rst``, section
+Counter writes and counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.0
+     - release 1.1
+   * - ``KILLED_PIXELS`` (0x08)
+     - the written value; the group's killed pixels are lost
+     - the written value plus the group's killed pixels
+   * - ``GROUPS`` (0x0C)
+     - the written value; the group is lost
+     - the written value plus 1
+
+A driver that clears a counter while traffic runs therefore loses no
+event with release 1.1. Both revisions wrap at 2^32. Nothing else of
+the register map, the handshake or the resets changes, and the ports,
+pins, outline, power grid and clock tree of the top are those of release
+1.0.
+
+``make signoff`` collects the views of release 1.1 in
+``build/views_westbury_1_1/westbury/`` and
+``build/views_westbury_1_1/westbury_tile/``, with the same files and
+manifest as release 1.0's (see `Views`_). It then compares each file
+with release 1.0's, from digests in ``runs/manifests/`` that leave out
+the date stamps of the GDS and SPEF files (``eco/view_digest.py``), and
+fails if any file of the tile differs. In the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - tile
+     - top
+   * - GDS
+     - same
+     - changed
+   * - LEF and pin list
+     - same
+     - same
+   * - Liberty, SS, TT and FF
+     - same
+     - changed
+   * - netlist
+     - same
+     - changed
+   * - SPEF, SS, TT and FF
+     - same
+     - changed
+   * - SDC, ``func`` and ``shift``
+     - same
+     - changed: only the reference register of each clock, the
+       budgets are the same numbers
+
+Replace the top's GDS, netlist, SPEF, Liberty and SDC. The tile's files
+and the top's abstract are release 1.0's. The top's timing changes only
+in the new counter logic, which now sets the top's worst setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, top alone)
+     - release 1.0 (w9)
+     - release 1.1 (e3)
+   * - setup at SS
+     - +89.1 ps
+     - +30.4 ps, ``u_regs.group_event`` to ``u_regs.killed_pixels[28]``
+   * - hold, worst of SS, TT and FF
+     - +6.4 ps
+     - +6.4 ps
+   * - cells, cell area
+     - 18,365, 3,081.2 um2
+     - 18,547, 3,094.5 um2
+   * - power at TT on the workload, static IR drop
+     - 137.16 mW, 0.916%
+     - 137.16 mW, 0.916%
+
+Flat timing with all eight tiles gave setup +25.6 ps and hold +9.6 ps
+at SS, and setup +231.1 ps and hold +2.6 ps at FF (e3, ``make
+rev-checks``). Hand-off timing of the views matched sign-off within
+0.33 ps.
 
 Views
 -----
@@ -705,9 +796,9 @@ Release 1.0 leaves these points unproved or estimated.
 * The equivalence check that sign-off runs on the tile is not a full
   proof. In t8, 394 of its 9,636 compare points (partial-product
   registers of the first attribute FMA among them) rest on 64 random runs
-  of 20,000 cycles, which found no difference. ``make equiv-final``
+  of 20,000 cycles, which found no difference. ``make equiv-final-1.0``
   proves the routed netlists of t8 and w9 against the RTL with no open
-  point.
+  point, and ``make equiv-final`` those of t8 and e3.
 * Equivalence at both levels compares with ``scan_en`` at 0 and leaves
   the scan outputs out. The scan-shift check covers the chains instead.
 * The top's equivalence proof takes each tile as equal to its RTL and

@@ -1,15 +1,129 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change of the register port: a
+counter written in the clock of a count takes the written value plus
+that count, wrapping at 2^32, where release 1.0 kept the written value
+and lost the count (``doc/interface.rst``, section Counter writes and
+counts). Ports, register map, handshake, resets, throughput, timing
+budgets and the tile are those of release 1.0.
+
+The change is an ECO on release 1.0's routed top. ``make signoff``
+rebuilds release 1.0 at both levels, applies the patches of
+``eco/westbury_1_1/`` to a copy of the sources under ``build/``,
+synthesizes the patched top, replaces the counters' next-state logic in
+the routed top (``flow/functional_eco.tcl``), signs off the tile and the
+revised top with the release bars, proves the routed netlists, runs the
+project's checks on the revised top and collects its views.
+The release run of release 1.1 (r3, ``runs/release.rst``) is ``make
+signoff THREADS=8`` on a fresh clone of commit ``2271514``. It gave
+SIGNOFF PASS with the release bars for ``westbury_tile`` (28 checks)
+and ``westbury_1_1`` (31 checks), proved the routed netlists, passed
+every project check on the revised top and collected its views, in 60
+min 56 s. Its figures equal those of runs t8 and e3. Later commits add
+documents, records, a bad case for the view comparison
+(``rev-views-bad``), the ECO's picture (``rev-picture``) and the name
+``equiv-final`` for the three proofs that ``make signoff`` runs, and
+change no file that the run builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - the patches of the register port, the model and the bench
+     - ``eco/westbury_1_1/``
+   * - the ECO stage and its make rules
+     - ``flow/functional_eco.tcl``, ``flow/settings/westbury_1_1.tcl``,
+       ``eco/eco.mk``, ``eco/*.py``
+   * - the revision's sign-off configuration, with the locked limits
+     - ``signoff/westbury_1_1.toml``
+   * - records of the ECO and of the release run
+     - ``runs/eco_1_1.rst``, ``runs/release.rst``
+
+The figures of release 1.1 that differ from release 1.0's are those of
+the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.0 (r2)
+     - release 1.1 (r3)
+   * - setup at SS, 888 ps
+     - slack >= 0
+     - +89.1 ps
+     - +30.4 ps
+   * - hold at SS, TT and FF
+     - slack >= 0
+     - +6.4 ps
+     - +6.4 ps
+   * - flat timing with eight tiles, SS
+     - slack >= 0
+     - setup +25.6 ps, hold +8.5 ps
+     - setup +25.6 ps, hold +9.6 ps
+   * - flat timing with eight tiles, FF
+     - slack >= 0
+     - setup +231.9 ps, hold +3.4 ps
+     - setup +231.1 ps, hold +2.6 ps
+   * - cells, cell area of the top
+     -
+     - 18,365, 3,081.2 um2
+     - 18,547, 3,094.5 um2
+   * - hold-buffer share of the top's cell area
+     - 8%
+     - 2.01%
+     - 2.00%
+   * - routed top against its RTL
+     - proof, no open point
+     - equivalent
+     - equivalent to the patched RTL
+   * - ECO against release 1.0's top
+     - goals from the expected difference
+     -
+     - 415 cells added (goal 426), 233 removed (233), none moved or
+       resized, 907 nets rerouted (912)
+   * - hand-off timing against sign-off
+     - 1 ps
+     - 0.35 ps
+     - 0.33 ps
+
+Every other figure of the release 1.0 table below stands for release
+1.1: the tile, its views and its sign-off are unchanged.
+
+Open in release 1.1, beside release 1.0's points:
+
+- The new counter logic sets the top's setup slack (+30.4 ps). The ECO
+  repaired only the new cells and the nets whose pins changed.
+- The router moved 28 nets whose pins did not change, six of them clock
+  nets. The goals allow 5% over the expected difference for those and
+  for the repair's buffers.
+- The collision trials of the bench rely on groups being accepted at the
+  same point of the feeder's issue cycle, and can't be placed at clock
+  periods where ``cfg_clk`` is a whole multiple of ``clk`` with a factor
+  in common with 12.
+
+Release 1.0 stays buildable: ``make signoff-1.0`` rebuilds it and signs
+off its top with ``signoff/westbury.toml``. Its views keep the names of
+release 1.0 in ``build/views/``, and release 1.1's are in
+``build/views_westbury_1_1/``.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Westbury-BCI is the commit from which ``make signoff``
-rebuilds both levels from the RTL, signs them off with the release bars,
+(now ``make signoff-1.0``) rebuilds both levels from the RTL, signs them off with the release bars,
 proves the routed netlists against the RTL, runs the project's own
 checks and collects the hand-off views. The release run on a fresh clone
 of commit ``87b8ec2`` gave the figures below (record
 ``runs/release.rst``). Later commits change only documents and records.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +172,7 @@ file, size and SHA-256:
 ``doc/integration.rst`` describes each view and how it was made.
 
 Targets
--------
+~~~~~~~
 
 All figures are from the release run (r2). Estimates rest on the SRAMs'
 typical-only view.
@@ -144,7 +258,7 @@ typical-only view.
      - pass
 
 Open and estimated
-------------------
+~~~~~~~~~~~~~~~~~~
 
 - The SRAMs have only a typical Liberty view (0.7 V, 25 C), which every
   corner uses. Timing of the paths that touch an SRAM, the SRAMs' power
@@ -152,7 +266,7 @@ Open and estimated
   estimates.
 - Sign-off's ``rtl`` check rests 394 of the tile's 9,636 compare points
   on random cycles. The routed netlists of both levels are proved equal
-  to the RTL by ``make equiv-final`` with no open point, with
+  to the RTL by ``make equiv-final-1.0`` with no open point, with
   ``scan_en`` at 0 and the scan outputs left out. The top's proof takes
   each tile as a box and does not look for glitches or clock crossings.
 - Five mutants survive the bench (tile 1 and 30, top 11, 26 and 105),
@@ -169,16 +283,17 @@ Open and estimated
   cells with two attribute pipelines, the most allowed.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 Clone the repository, link ``build`` to an empty folder outside it, and
 run sign-off with a pinned thread count::
 
    git clone <repository> westbury && cd westbury
    mkdir -p /var/cache/westbury-build && ln -s /var/cache/westbury-build build
-   make signoff THREADS=8
+   make signoff-1.0 THREADS=8
 
 The run needs the tools named in ``tools/README.rst``, the ``signoff``
-command and the ASAP7 platform under ``$FLOW_HOME``. It took 47 min 45 s on 8
+command and the ASAP7 platform under ``$FLOW_HOME``. At commit
+``87b8ec2`` the same run was ``make signoff`` and took 47 min 45 s on 8
 threads. Results are the same at the same thread count. The views are
 then in ``build/views/``.

@@ -203,8 +203,10 @@ state of the netlist must act as some power-up state of the RTL.
 Routed netlists
 ~~~~~~~~~~~~~~~
 
-``make equiv-final`` proves the final netlist of each level against its
-RTL. It runs ``equiv-final-tile`` and ``equiv-final-top``. Each writes
+``make equiv-final-1.0`` proves the final netlist of each level of
+release 1.0 against its RTL. It runs ``equiv-final-tile`` and
+``equiv-final-top``. For release 1.1, ``make equiv-final`` runs
+``equiv-final-tile`` and the targets of section Release 1.1. Each writes
 the netlist from the level's ``final/final.odb`` under ``$(BUILD)``, so
 the clock tree, the timing repair and the ECO stage's hold buffers are
 all in it. Tap and fill cells have no signal pin and are left out. The

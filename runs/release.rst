@@ -1,5 +1,8 @@
-Release run of 1.0 (r1, r2)
-===========================
+Release runs (r1 to r3)
+=======================
+
+Runs r1 and r2 are release 1.0's, and r3 is release 1.1's (see the
+section at the end).
 
 The release run is ``make signoff THREADS=8`` on a fresh clone with an
 empty ``build/`` (a link to a new folder under ``/var/cache``) and the
@@ -175,3 +178,74 @@ each structure's header, which carry the date (260 of the top's
 Not run: the release run compares SS and FF in the hand-off timing
 check, not TT, and sign-off's DRC deck ran on 36 of the tile's 66 and
 157 of the top's 782 windows, as its sampling draws them.
+
+Release run of 1.1 (r3, commit ``2271514``)
+-------------------------------------------
+
+For release 1.1, ``make signoff THREADS=8`` on a fresh clone with an
+empty ``build/`` rebuilds release 1.0 at both levels, applies the
+patches of ``eco/westbury_1_1/`` to a copy under ``build/``, runs the
+ECO on release 1.0's routed top, signs off the tile and the revised top
+(``signoff/westbury_1_1.toml``) with ``--release``, runs ``make
+equiv-final-tile equiv-rev equiv-rev-start``, ``make rev-checks`` and
+``make rev-views-manifest``. The run on commit ``2271514`` passed every
+step in 60 min 56 s (3,656 s). The ECO stage took 39 s, and the
+revision's stages from synthesis to its views 83 s. CI started three
+minutes before it on 4 threads and took 17 min 43 s beside it::
+
+   expected: 406 cells added, 233 cells removed, 0 cells moved, 869 nets rerouted (412 new, 236 gone, 221 with other pins)
+   final: func_SS counter inputs setup 16.28 ps, hold 95.50 ps
+   SIGNOFF PASS westbury_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS westbury_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+   [equiv] westbury_tile: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 15 s, peak 566 MB
+   [equiv] westbury_1_1: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 14 s, peak 511 MB
+   [equiv] release 1.0 against westbury_1_1: NOT-EQUIVALENT (exit 1), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 82 s, peak 860 MB
+   [equiv] release 1.0 against westbury_1_1 with u_regs.killed_pixels u_regs.groups cut: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 14 s, peak 513 MB
+   PASS flat timing SS: setup 25.6 ps, hold 9.6 ps, chain setup 466.7 ps, chain hold 182.8 ps, insertion 321.9 ps, skew 54.9 ps
+   PASS flat timing FF: setup 231.1 ps, hold 2.6 ps, chain setup 667.4 ps, chain hold 73.9 ps, insertion 187.0 ps, skew 34.6 ps
+   PASS cell mix: tile SLVT 0.0%, hold 0.98%, utilization 60.5%; top SLVT 4.8%, hold 2.00%
+   PASS tile array: widest channel 5.064 um, longest chain wire 5.088 um
+   PASS xprop: 415 cycles, no unknown control output
+   PASS scan shift westbury_tile: 2 chains, 98 bits
+   PASS scan shift westbury: 21 chains, 3664 bits
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.330 ps
+   wrote build/views_westbury_1_1/westbury_tile/manifest.tsv: 12 files, 131773543 bytes
+   wrote build/views_westbury_1_1/westbury/manifest.tsv: 12 files, 263427157 bytes
+
+The tile's sign-off compared its figures with ``runs/signoff.csv`` and
+passed (15 of 15), as did the revised top's (16 of 16 against the rows
+of run e3). The revised top's frozen check found no change of ports,
+pins, pin order, outline or clock tree, and no placement change beyond
+the 233 cells of its ``except`` list, every one of which matched a
+removed cell. Its goals:
+
+::
+
+   pass cells_added: 415 (at most 426)
+   pass cells_removed: 233 (at most 233)
+   pass cells_moved: 0 (at most 0)
+   pass cells_resized: 0 (at most 0)
+   pass nets_rerouted: 907 (at most 912)
+   pass setup/func/SS: 0.030384 ns (at least 0), u_regs.group_event$_SDFF_PP0_/QN to u_regs.killed_pixels[28]$_SDFFE_PP0P_/D
+
+Every figure equals that of runs t8 and e3.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+``make rev-views-manifest`` compared each view with release run r2's,
+leaving out the date stamps of the GDS and SPEF files. Every view of the
+tile is the same. Of the top, the LEF and the pin list are the same,
+and the GDS, netlist, SPEF, Liberty and both SDC files changed (the SDC
+files only in the reference register that each port delay names; the
+budgets are the same numbers).
+
+The release 1.0 top that the run rebuilt, which is the ECO's start, was
+compared with r2's views the same way after the run: its GDS, netlist,
+LEF, pin list and three Liberty files are the same as r2's. Its SPEF and
+SDC come only from a sign-off of that top, which ``make signoff`` no
+longer runs (see below).
+
+Not run: as in r2, TT is left out of the hand-off timing check, and
+sign-off's DRC deck ran on 157 of the revised top's 782 windows, as its
+sampling draws them.
