@@ -267,6 +267,16 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3095
      - ``eco_1_1.rst``
+   * - r3
+     - tile and top, release 1.1
+     - release run on ``2271514``, PASS
+     - +30.4
+     - 0
+     - +6.4
+     - not reported
+     - 0
+     - 3095
+     - ``release.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run
