@@ -242,9 +242,18 @@ budgets are the same numbers).
 
 The release 1.0 top that the run rebuilt, which is the ECO's start, was
 compared with r2's views the same way after the run: its GDS, netlist,
-LEF, pin list and three Liberty files are the same as r2's. Its SPEF and
-SDC come only from a sign-off of that top, which ``make signoff`` no
-longer runs (see below).
+LEF, pin list and three Liberty files are the same as r2's. Its SPEF
+comes only from a sign-off of that top, which ``make signoff`` no longer
+runs, so release 1.0's own configuration was run on it after the release
+run, in the same build (``signoff run signoff/westbury.toml --release -j
+8``, its own ``--out``, 34 min 53 s)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its three SPEF files are the same as r2's without the date line. Release
+1.0's top therefore still rebuilds to r2's figures and signs off with
+its own configuration at commit ``2271514``.
 
 Not run: as in r2, TT is left out of the hand-off timing check, and
 sign-off's DRC deck ran on 157 of the revised top's 782 windows, as its

@@ -45,7 +45,10 @@ top's routed netlist was proved equal to the patched RTL, and release
 1.0's routed top was proved to differ from the patched RTL only in the
 next state of the two counters (`make equiv-rev equiv-rev-start`).
 
-Release 1.0 (`make signoff-1.0`) stays as it was: `make signoff` on a
+Release 1.0 (`make signoff-1.0`) stays as it was. In r3's build its
+rebuilt top had r2's GDS, netlist, LEF, Liberty and SPEF (date stamps
+aside), and `signoff run signoff/westbury.toml --release` gave SIGNOFF
+PASS (30 checks, record 16 of 16). `make signoff` on a
 fresh clone of commit `87b8ec2` (release run r2, `runs/release.rst`)
 rebuilt both levels, gave SIGNOFF PASS with the release bars at both
 levels and passed every project check in 47 min 45 s on 8 threads, from
