@@ -108,7 +108,9 @@ Open in release 1.1, beside release 1.0's points:
   in common with 12.
 
 Release 1.0 stays buildable: ``make signoff-1.0`` rebuilds it and signs
-off its top with ``signoff/westbury.toml``. Its views keep the names of
+off its top with ``signoff/westbury.toml``. In r3's build, release 1.0's
+top had the views of r2 (date stamps aside) and gave SIGNOFF PASS with
+the release bars (30 checks). Its views keep the names of
 release 1.0 in ``build/views/``, and release 1.1's are in
 ``build/views_westbury_1_1/``.
 
