@@ -18,6 +18,7 @@ synthesizes the patched top, replaces the counters' next-state logic in
 the routed top (``flow/functional_eco.tcl``), signs off the tile and the
 revised top with the release bars, proves the routed netlists, runs the
 project's checks on the revised top and collects its views.
+
 The release run of release 1.1 (r3, ``runs/release.rst``) is ``make
 signoff THREADS=8`` on a fresh clone of commit ``2271514``. It gave
 SIGNOFF PASS with the release bars for ``westbury_tile`` (28 checks)
