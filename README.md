@@ -166,7 +166,7 @@ the SRAMs' typical-only view (see `doc/integration.rst`).
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
 | scan shift through every chain | | 2 chains of 1,579, pass | 21 chains, longest 1,579, pass | `check-scan` |
 | power at TT on the workload | | 10.31 mW | 137.2 mW (estimate) | sign-off `power` |
-| CI time | about 20 minutes | | 17 min 43 s on a fresh clone of `2271514` (4 threads) | `.ci/run` |
+| CI time | about 20 minutes | | 16 min 58 s on a fresh clone of `d6d0f81`, alone (17 min 43 s on `2271514` beside the release run), 4 threads | `.ci/run` |
 
 Building and testing
 --------------------
@@ -178,9 +178,9 @@ sources (lock, design, bench, coverage, mutants) of the tile, of release
 1.0's top and of release 1.1's patched top, the tile's flow through
 global placement and scan stitching with a gate on its constraints,
 macros and supplies, equivalence of that netlist to the RTL, early
-sign-off of both levels and the floorplan check. It took 17 min 43 s (7 of 7 steps passed) on a fresh
-clone of commit `2271514` with an empty `HOME` and 4 threads, beside the
-release run of release 1.1 on 8.
+sign-off of both levels and the floorplan check. It took 16 min 58 s (7 of 7 steps passed) on a fresh
+clone of commit `d6d0f81` with an empty `HOME` and 4 threads, and
+17 min 43 s on commit `2271514` beside the release run of release 1.1 on 8.
 
 | command | what it does |
 | --- | --- |
