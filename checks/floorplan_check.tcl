@@ -21,11 +21,11 @@ if {[info exists ::env(FLOW_MACRO_LEFS)]} {
 }
 read_def $def
 set block [ord::get_db_block]
-if {[$block getName] ne $level} { fail "design is [$block getName], not $level" }
+if {[$block getName] ne $top_module} { fail "design is [$block getName], not $top_module" }
 set dbu [expr {double([$block getDefUnits])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "checking $def as $level"
+puts "checking $def as $level ($top_module)"
 
 # Sum cells, taps and macros over the core
 set cell_area 0.0
@@ -79,7 +79,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set side [pin_side $bterm]
-    if {$level eq "westbury_tile"} {
+    if {$level_kind eq "tile"} {
         if {[string match chain_in_* $name]} {
             set expected west
             set partner [$block findBTerm [string map {chain_in_ chain_out_} $name]]
@@ -101,15 +101,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Hold the top's south groups to their thirds
-if {$level eq "westbury"} {
+# Hold the top's south groups to their spans, west to east in the order setup, quad, attr
+if {$level_kind eq "top"} {
     set width [expr {double([$die dx])}]
-    foreach {pattern low high} {setup_* 0.0 0.34 quad_* 0.33 0.67 attr_* 0.66 1.0} {
+    set previous_high 0.0
+    foreach group {setup quad attr} {
+        lassign [dict get $south_pin_spans $group] low high
+        if {$low < $previous_high} { fail "the $group span begins west of the span before it"; incr wrong }
+        set previous_high $high
         foreach bterm [$block getBTerms] {
-            if {![string match $pattern [$bterm getName]] || [llength [$bterm getBPins]] == 0} continue
+            if {![string match ${group}_* [$bterm getName]] || [llength [$bterm getBPins]] == 0} continue
             set at [expr {[pin_x $bterm] / $width}]
-            if {$at < $low || $at > $high} {
-                fail "pin [$bterm getName] lies outside its third of the south edge"
+            if {$at < $low - 0.005 || $at > $high + 0.005} {
+                fail "pin [$bterm getName] lies outside the $group span of the south edge"
                 incr wrong
                 break
             }
@@ -118,8 +122,27 @@ if {$level eq "westbury"} {
 }
 if {!$wrong} { pass "pin sides" }
 
+# Hold the top to the outline that its settings give
+if {$level_kind eq "top"} {
+    set tile [[ord::get_db] findMaster $tile_master]
+    lassign $die_margin margin_west margin_other
+    set width [expr {$margin_west + $tile_count * [$tile getWidth] / $dbu + ($tile_count - 1) * $channel + $margin_other}]
+    set height [expr {2 * $margin_other + $strip_height + $strip_gap + [$tile getHeight] / $dbu}]
+    set die_width [expr {[$die dx] / $dbu}]
+    set die_height [expr {[$die dy] / $dbu}]
+    puts [format "outline %.3f x %.3f um, %.0f um2, from settings %.3f x %.3f um" $die_width $die_height \
+        [expr {$die_width * $die_height}] $width $height]
+    if {abs($die_width - $width) > 0.06 || abs($die_height - $height) > 0.28} {
+        fail [format "outline %.3f x %.3f um differs from the settings' %.3f x %.3f um" $die_width $die_height $width $height]
+    } elseif {[info exists die_area_limit] && $die_width * $die_height > $die_area_limit} {
+        fail [format "die area %.0f um2 exceeds %.0f um2" [expr {$die_width * $die_height}] $die_area_limit]
+    } else {
+        pass "outline"
+    }
+}
+
 # Hold the tiles to one row along the north edge, R0, with narrow channels
-if {$level eq "westbury"} {
+if {$level_kind eq "top"} {
     set tiles [lsort -integer -index 0 [lmap inst $macros {
         if {[[$inst getMaster] getName] ne $tile_master} continue
         list [[$inst getBBox] xMin] $inst
@@ -134,7 +157,10 @@ if {$level eq "westbury"} {
         if {([$die yMax] - [$box yMax]) / $dbu > 10.0} { fail "[$inst getName] is not at the north edge"; incr bad }
         if {$previous ne ""} {
             set gap [expr {([$box xMin] - [$previous xMax]) / $dbu}]
-            if {$gap > 8.0 || $gap < 0} { fail [format "channel of %.2f um west of %s" $gap [$inst getName]]; incr bad }
+            if {$gap > 8.0 || $gap < 0 || abs($gap - $channel) > 0.1} {
+                fail [format "channel of %.2f um west of %s, settings give %.2f" $gap [$inst getName] $channel]
+                incr bad
+            }
             if {[$box yMin] != [$previous yMin]} { fail "[$inst getName] is out of the row"; incr bad }
         }
         set previous $box
@@ -151,6 +177,32 @@ if {$level eq "westbury"} {
         }
         if {$intruders} { fail "$intruders cells in the tile row or its channels" } else { pass "keep-outs" }
     }
+
+    # Hold the SRAMs to their orientation and to the strip, below the band under the tiles
+    set bad 0
+    set rams {}
+    set outs {}
+    foreach inst $macros {
+        set name [[$inst getMaster] getName]
+        if {$name eq $coef_ram_master} {
+            lappend rams [list $inst MY]
+        } elseif {$name eq $out_ram_master} {
+            lappend outs [list [$inst getName] $inst]
+        }
+    }
+    foreach pair [lsort -dictionary -index 0 $outs] orient $out_ram_orient {
+        lappend rams [list [lindex $pair 1] $orient]
+    }
+    foreach pair $rams {
+        lassign $pair inst orient
+        if {[$inst getOrient] ne $orient} { fail "[$inst getName] is [$inst getOrient], not $orient"; incr bad }
+        if {[llength $tiles] && ([$band yMin] - [[$inst getBBox] yMax]) / $dbu < $sram_band - 0.3} {
+            fail [format "%s reaches within %.2f um of the tile row" [$inst getName] [expr {([$band yMin] - [[$inst getBBox] yMax]) / $dbu}]]
+            incr bad
+        }
+    }
+    if {[llength $rams] != 8} { fail "[llength $rams] SRAMs, not 8"; incr bad }
+    if {!$bad} { pass "SRAM orientation and band" }
 }
 
 # Follow each chain from scan_in to scan_out, through repair buffers
@@ -209,7 +261,7 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} { lappend chains $index }
 }
 set chains [lsort -integer $chains]
-set expected [expr {[llength $scan_clocks] + ($level eq "westbury" ? 2 * $tile_count : 0)}]
+set expected [expr {[llength $scan_clocks] + ($level_kind eq "top" ? 2 * $tile_count : 0)}]
 set bad 0
 if {[llength $chains] != $expected} { fail "[llength $chains] scan_in ports, expected $expected"; incr bad }
 foreach index $chains {

@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 
 read_libraries
 read_verilog $::env(FLOW_NETLIST)
-link_design $level
+link_design $top_module
 read_constraints
 
 set db [ord::get_db]
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "scan netlist: %d cells, %.1f um2" $cell_count $cell_area]
 
-if {$level eq "westbury_tile"} {
+if {$level_kind eq "tile"} {
     # Size the core for the target utilization after placement growth, taps included
     set placed_area [expr {$cell_area * (1.0 + $placement_growth)}]
     set tap [$db findMaster $tap_cell]
@@ -89,15 +89,15 @@ if {$level eq "westbury_tile"} {
     odb::dbBlockage_create $block 0 $band [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 
     # Place the SRAMs in the strip below their tiles
-    source [file dirname [info script]]/macros_westbury.tcl
+    source [file dirname [info script]]/macros_$top_module.tcl
 }
 
 # Tracks and pins
-if {$level ne "westbury"} { source $platform/openRoad/make_tracks.tcl }
-source [file dirname [info script]]/pins_$level.tcl
+if {$level_kind ne "top"} { source $platform/openRoad/make_tracks.tcl }
+source [file dirname [info script]]/pins_$top_module.tcl
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x [expr {$level eq "westbury" ? $macro_halo : 0}] -halo_width_y [expr {$level eq "westbury" ? $macro_halo : 0}]
+    -halo_width_x [expr {$level_kind eq "top" ? $macro_halo : 0}] -halo_width_y [expr {$level_kind eq "top" ? $macro_halo : 0}]
 
 save_stage 1_floorplan

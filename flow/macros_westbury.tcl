@@ -16,7 +16,7 @@ proc place_macro_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-set sram_top [expr {$tile_y - $strip_gap + $sram_gap}]
+set sram_top [expr {$tile_y - $sram_band}]
 
 # Coefficient SRAMs under tiles 0 and 1, mirrored so that their pins face east to the setup and feed logic
 set coef [instances_of $block $coef_ram_master]
@@ -32,16 +32,21 @@ foreach inst $coef {
     incr index
 }
 
-# Output SRAMs under tiles 6 and 7, pins facing west to the deskew and drain logic
+# Output SRAMs under the last tiles, each at the side of its tile that the settings give
 set out [instances_of $block $out_ram_master]
 set out_master [$db findMaster $out_ram_master]
 set out_width [expr {[$out_master getWidth] / double($dbu)}]
 set out_height [expr {[$out_master getHeight] / double($dbu)}]
 set index 0
-foreach inst $out {
+foreach inst $out orient $out_ram_orient align $out_ram_align {
     set tile [lindex $tiles [expr {[llength $tiles] - [llength $out] + $index}]]
-    set right [expr {[[$tile getBBox] xMax] / double($dbu)}]
-    place_macro_at $inst [expr {$right - $out_width - $sram_gap}] [expr {$sram_top - $out_height}] R0
+    if {$align eq "east"} {
+        set x [expr {[[$tile getBBox] xMax] / double($dbu) - $out_width - $sram_gap}]
+    } else {
+        set x [expr {[[$tile getBBox] xMin] / double($dbu) + $sram_gap}]
+    }
+    place_macro_at $inst $x [expr {$sram_top - $out_height}] $orient
+    puts [format "%s %s at x %.3f, pins %s" [$inst getName] $orient $x [expr {$orient eq "MY" ? "east" : "west"}]]
     incr index
 }
 puts "placed [llength $coef] coefficient and [llength $out] output SRAMs"

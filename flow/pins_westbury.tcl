@@ -26,24 +26,27 @@ proc spread {names layer edge from to} {
     }
 }
 
-# Setup write port in the west third, its data west to east in word order
+# Setup write port west, its data west to east in word order
 set setup {}
 foreach pattern {setup_valid setup_ready setup_slot* setup_row* setup_data*} { lappend setup {*}[port_names $pattern] }
-spread $setup $south_pin_layer south [expr {0.02 * $die_width}] [expr {0.32 * $die_width}]
+lassign [dict get $south_pin_spans setup] from to
+spread $setup $south_pin_layer south [expr {$from * $die_width}] [expr {$to * $die_width}]
 
-# Quad port in the middle third, clock and reset at the centre
+# Quad port in the middle, clock and reset at its centre
 set quad {}
 foreach pattern {quad_valid quad_ready quad_x0* quad_y0* quad_cov0* quad_x1* quad_y1* quad_cov1* quad_slot*} {
     lappend quad {*}[port_names $pattern]
 }
 set half [expr {[llength $quad] / 2}]
 set quad [concat [lrange $quad 0 [expr {$half - 1}]] clk rst_n [lrange $quad $half end]]
-spread $quad $south_pin_layer south [expr {0.36 * $die_width}] [expr {0.64 * $die_width}]
+lassign [dict get $south_pin_spans quad] from to
+spread $quad $south_pin_layer south [expr {$from * $die_width}] [expr {$to * $die_width}]
 
-# Attribute port in the east third, lanes west to east as the tiles stand
+# Attribute port east, lanes west to east as the tiles stand
 set attr {}
 foreach pattern {attr_valid attr_ready attr_mask* attr_slot* attr_comp* attr_last attr_data*} { lappend attr {*}[port_names $pattern] }
-spread $attr $south_pin_layer south [expr {0.68 * $die_width}] [expr {0.98 * $die_width}]
+lassign [dict get $south_pin_spans attr] from to
+spread $attr $south_pin_layer south [expr {$from * $die_width}] [expr {$to * $die_width}]
 
 # Register port, its clock and reset, and scan on the west edge of the strip
 set west {}

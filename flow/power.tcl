@@ -9,7 +9,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-if {$level eq "westbury_tile"} {
+if {$level_kind eq "tile"} {
     # Rails, M5 and M6 straps, pins on M6
     define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

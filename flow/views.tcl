@@ -8,7 +8,7 @@ set view $::env(FLOW_VIEW_NAME)
 set source [open $::env(FLOW_SDC)]
 set lines [lmap line [split [read $source] \n] { if {[string match *set_driving_cell* $line]} continue; set line }]
 close $source
-set ::env(FLOW_SDC) $views/${level}_$view.sdc
+set ::env(FLOW_SDC) $views/${top_module}_$view.sdc
 set sdc [open $::env(FLOW_SDC) w]
 puts $sdc [join $lines \n]
 close $sdc
@@ -20,12 +20,12 @@ report_clock_latency
 
 # Write the abstract and a pin list with the slow view
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/$level.lef
-    puts "wrote $views/$level.lef"
+    write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
+    puts "wrote $views/$top_module.lef"
 
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set pins [open $views/$level.pins w]
+    set pins [open $views/$top_module.pins w]
     puts $pins "pin direction layer x_min y_min x_max y_max"
     foreach name [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]] {
         set bterm [$block findBTerm $name]
@@ -38,7 +38,7 @@ if {$corner eq "SS"} {
         }
     }
     close $pins
-    puts "wrote $views/$level.pins"
+    puts "wrote $views/$top_module.pins"
 }
-write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
-puts "wrote $views/${level}_$view.lib"
+write_timing_model -library_name ${top_module}_$view $views/${top_module}_$view.lib
+puts "wrote $views/${top_module}_$view.lib"

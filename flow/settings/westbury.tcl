@@ -1,5 +1,9 @@
 # Top settings
 
+# Level
+set level_kind top
+set top_module westbury
+
 # Libraries and timing
 set timing_modes {func shift}
 set vt_list {RVT LVT SLVT}
@@ -22,6 +26,12 @@ set macro_halo 1.0
 set coef_ram_master fakeram7_256x32
 set out_ram_master fakeram7_64x256
 set sram_gap 1.5
+set sram_band 3.5
+set out_ram_orient {R0 R0}
+set out_ram_align {east east}
+
+# Pins
+set south_pin_spans {setup {0.02 0.32} quad {0.36 0.64} attr {0.68 0.98}}
 
 # Power grid
 set supply_pin_layer M9

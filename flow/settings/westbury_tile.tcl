@@ -1,5 +1,9 @@
 # Tile settings
 
+# Level
+set level_kind tile
+set top_module westbury_tile
+
 # Libraries and timing
 set timing_modes {func shift}
 set vt_list {RVT LVT}
