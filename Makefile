@@ -69,6 +69,14 @@ westbury_LEFS := $(BUILD)/westbury_tile/views/westbury_tile.lef $(SRAM_LEFS)
 westbury_LIBS := $(BUILD)/westbury_tile/views/westbury_tile_@CORNER@.lib $(SRAM_LIBS)
 westbury_GDS := $(BUILD)/westbury_tile/final/final.gds
 
+# Module, constraints and settings of each level
+westbury_tile_MODULE := westbury_tile
+westbury_tile_SDC := constraints/westbury_tile.sdc
+westbury_tile_SETTINGS := flow/settings/westbury_tile.tcl
+westbury_MODULE := westbury
+westbury_SDC := constraints/westbury.sdc
+westbury_SETTINGS := flow/settings/westbury.tcl
+
 view_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
 # Stages of one level
@@ -76,18 +84,18 @@ view_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1)))
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV = FLOW_LEVEL=$(1) FLOW_RESULTS=$$($(1)_DIR) FLOW_THREADS=$(THREADS) SIGNOFF_MODE=func \
-	FLOW_NETLIST=$$($(1)_DIR)/synth/synth.v FLOW_SDC=constraints/$(1).sdc \
+	FLOW_NETLIST=$$($(1)_DIR)/synth/synth.v FLOW_SDC=$$($(1)_SDC) \
 	FLOW_MACRO_LEFS="$$($(1)_LEFS)" FLOW_MACRO_LIBS="$$($(1)_LIBS)"
-$(1)_COMMON = $$(call stamp,$$(FLOW_SCRIPTS) flow/settings/$(1).tcl constraints/$(1).sdc $$($(1)_LEFS) \
+$(1)_COMMON = $$(call stamp,$$(FLOW_SCRIPTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_LEFS) \
 	$$(subst @CORNER@,slow,$$($(1)_LIBS)) $$(subst @CORNER@,fast,$$($(1)_LIBS)))
 
-$$($(1)_DIR)/synth/synth.v: $$(call stamp,$$($(1)_DESIGN) $$($(1)_FILES) $$(wildcard $$(addsuffix /*.vh,$$($(1)_INCLUDES))) tools/synth.tcl constraints/$(1).sdc $$($(1)_SYNTH_LIBS))
+$$($(1)_DIR)/synth/synth.v: $$(call stamp,$$($(1)_DESIGN) $$($(1)_FILES) $$(wildcard $$(addsuffix /*.vh,$$($(1)_INCLUDES))) tools/synth.tcl $$($(1)_SDC) $$($(1)_SYNTH_LIBS))
 	@mkdir -p $$($(1)_DIR)/synth
-	$$(call run_stage,$(1),synth,SIGNOFF_MODE=func SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$($(1)_DIR)/synth \
-	  SYNTH_LIB_DIR=$(PLATFORM)/lib/NLDM SYNTH_FILES="$$($(1)_FILES)" SYNTH_INCLUDES="$$($(1)_INCLUDES)" SYNTH_SDC=constraints/$(1).sdc \
+	$$(call run_stage,$(1),synth,SIGNOFF_MODE=func SYNTH_TOP=$$($(1)_MODULE) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$($(1)_DIR)/synth \
+	  SYNTH_LIB_DIR=$(PLATFORM)/lib/NLDM SYNTH_FILES="$$($(1)_FILES)" SYNTH_INCLUDES="$$($(1)_INCLUDES)" SYNTH_SDC=$$($(1)_SDC) \
 	  SYNTH_MACRO_LIBS="$$($(1)_SYNTH_LIBS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" $$(SYNTHESIZE))
 
-$$($(1)_DIR)/1_floorplan.odb: $$(call stamp,$$($(1)_DIR)/synth/synth.v flow/floorplan.tcl flow/pins_$(1).tcl $$(wildcard flow/macros_$(1).tcl)) $$($(1)_COMMON)
+$$($(1)_DIR)/1_floorplan.odb: $$(call stamp,$$($(1)_DIR)/synth/synth.v flow/floorplan.tcl flow/pins_$$($(1)_MODULE).tcl $$(wildcard flow/macros_$$($(1)_MODULE).tcl)) $$($(1)_COMMON)
 	$$(call run_stage,$(1),1_floorplan,$$($(1)_ENV) $$(PNR) flow/floorplan.tcl)
 
 $$($(1)_DIR)/2_power.odb: $$(call stamp,$$($(1)_DIR)/1_floorplan.odb flow/power.tcl) $$($(1)_COMMON)
@@ -133,12 +141,12 @@ $$($(1)_DIR)/final/final.gds: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/gd
 	  $$(addprefix --gds ,$(CELL_GDS) $$($(1)_GDS)) --allow-empty fakeram)
 
 # Abstract and Liberty from the routed block, one corner a session
-$$($(1)_DIR)/views/$(1)_%.lib: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/views.tcl) $$($(1)_COMMON)
+$$($(1)_DIR)/views/$$($(1)_MODULE)_%.lib: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/views.tcl) $$($(1)_COMMON)
 	@mkdir -p $$(@D)
 	$$(call run_stage,$(1),views_$$*,$$($(1)_ENV) FLOW_CORNER=$$(call view_corner,$$*) FLOW_VIEW_NAME=$$* \
 	  FLOW_VIEWS=$$($(1)_DIR)/views $$(PNR) flow/views.tcl)
 
-$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_slow.lib
+$$($(1)_DIR)/views/$$($(1)_MODULE).lef: $$($(1)_DIR)/views/$$($(1)_MODULE)_slow.lib
 	@test -f $$@
 
 $$($(1)_DIR)/floorplan_check.txt: $$(call stamp,$$($(1)_DIR)/6_place.odb checks/floorplan_check.tcl) $$($(1)_COMMON)
@@ -292,16 +300,30 @@ signoff-1.0: gds-tile views-tile gds-top views-top
 # Release 1.1: rebuild release 1.0 at both levels, run the register port's ECO on its routed top, sign off the
 # tile and the revised top with the release bars, prove the routed netlists, run the project's own checks on the
 # revised top, then collect and check its hand-off views
-signoff: gds-tile views-tile gds-top views-top rev-gds rev-views
+.PHONY: signoff-1.1
+signoff-1.1: gds-tile views-tile gds-top views-top rev-gds rev-views
 	@status=0; \
 	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(REV).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory equiv-final-1.1 || status=1; \
 	$(MAKE) --no-print-directory rev-checks || status=1; \
 	$(MAKE) --no-print-directory rev-views-manifest || status=1; \
 	exit $$status
 
+# Release 2.0: build the tile and the compact top, sign off both with the release bars, prove the routed
+# netlists, run the project's own checks on the compact top, then collect and check its hand-off views
+.PHONY: signoff
+signoff: gds-tile views-tile gds-2.0 views-2.0
+	@status=0; \
+	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/westbury_2_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory checks-2.0 || status=1; \
+	$(MAKE) --no-print-directory views-2.0-manifest || status=1; \
+	exit $$status
+
 include checks/checks.mk
+include checks/route.mk
 
 clean-flow:
 	rm -rf $(BUILD)/westbury_tile $(BUILD)/westbury $(HASH)
@@ -318,5 +340,112 @@ check-floorplan-bad:
 	  grep -qxF "$$line" $(BUILD)/check_floorplan_bad.log || { echo "[case] missing: $$line"; exit 1; }; \
 	done < tests/cases/checks/floorplan/expected.txt
 	@echo "[case] the check failed as expected"
+
 include eco/eco.mk
+
+# Release 2.0: release 1.1's sources on a compact top outline
+westbury_2_0_MODULE := westbury
+westbury_2_0_SDC := constraints/westbury.sdc
+westbury_2_0_SETTINGS := flow/settings/westbury.tcl flow/settings/westbury_2_0.tcl
+westbury_2_0_DESIGN = $(REV_DESIGN)
+westbury_2_0_FILES = $(REV_FILES)
+westbury_2_0_INCLUDES = $(REV_INCLUDES)
+westbury_2_0_SYNTH_LIBS := $(westbury_SYNTH_LIBS)
+westbury_2_0_BLACKBOXES := $(westbury_BLACKBOXES)
+westbury_2_0_LEFS := $(westbury_LEFS)
+westbury_2_0_LIBS := $(westbury_LIBS)
+westbury_2_0_GDS := $(westbury_GDS)
+
+$(eval $(call level_rules,westbury_2_0))
+
+C := $(BUILD)/westbury_2_0
+.PHONY: synth-2.0 floorplan-2.0 place-2.0 cts-2.0 hold-2.0 global-route-2.0 route-2.0 eco-2.0 final-2.0 gds-2.0 views-2.0 \
+	check-floorplan-2.0 view-2.0
+synth-2.0: views-tile rev-sources $(C)/synth/synth.v
+floorplan-2.0: synth-2.0 $(C)/2_power.odb
+place-2.0: synth-2.0 $(C)/6_place.odb
+cts-2.0: synth-2.0 $(C)/7_cts.odb
+hold-2.0: synth-2.0 $(C)/8_hold.odb
+global-route-2.0: synth-2.0 $(C)/9_global_route.odb
+route-2.0: synth-2.0 $(C)/10_route.odb
+eco-2.0: synth-2.0 $(C)/11_eco.odb
+final-2.0: synth-2.0 $(C)/final/final.odb
+gds-2.0: gds-tile synth-2.0 $(C)/final/final.gds
+views-2.0: synth-2.0 $(addprefix $(C)/views/westbury,.lef _slow.lib _typical.lib _fast.lib)
+check-floorplan-2.0: synth-2.0 $(C)/floorplan_check.txt
+view-2.0: $(C)/6_place.png
+
+# Hand-off views of release 2.0: the tile's as release 1.0 builds them, and the compact top's
+C_HANDOFF := $(BUILD)/views_westbury_2_0
+C_SIGNOFF := $(BUILD)/signoff/westbury_2_0
+
+$(C)/views/westbury.%.sdc: $(call stamp,$(C)/final/final.odb flow/handoff_sdc.tcl $(HANDOFF_CONSTRAINTS)/westbury.sdc \
+	/opt/signoff/sdc.tcl $(C_SIGNOFF)/parasitics/SS.spef $(C_SIGNOFF)/parasitics/FF.spef) $(westbury_2_0_COMMON)
+	@mkdir -p $(@D)
+	$(call run_stage,westbury_2_0,handoff_sdc_$*,$(westbury_2_0_ENV) SIGNOFF_MODE=$* FLOW_SDC=$(HANDOFF_CONSTRAINTS)/westbury.sdc \
+	  FLOW_SPEF=$(C_SIGNOFF)/parasitics/@CORNER@.spef FLOW_HANDOFF_SDC=$@ $(PNR) flow/handoff_sdc.tcl)
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(C)/logs/handoff_sdc_$*.log; then \
+	  rm -f $@; echo "[westbury_2_0] $(HANDOFF_CONSTRAINTS)/westbury.sdc names objects that the layout lacks"; exit 1; fi
+
+c_handoff_sdcs := $(foreach mode,$(handoff_modes),$(T)/views/westbury_tile.$(mode).sdc $(C)/views/westbury.$(mode).sdc)
+
+.PHONY: views-2.0-collect views-2.0-timing views-2.0-manifest checks-2.0 picture-2.0
+views-2.0-collect: gds-tile views-tile gds-2.0 views-2.0 $(c_handoff_sdcs)
+	@for pair in westbury_tile:$(T):$(BUILD)/signoff/westbury_tile westbury:$(C):$(C_SIGNOFF); do \
+	  IFS=: read -r level dir signed <<< "$$pair"; \
+	  out=$(C_HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  for spef in SS TT FF; do \
+	    test -f $$signed/parasitics/$$spef.spef || { echo "no $$spef.spef in $$signed: run its sign-off first"; exit 1; }; \
+	    cp $$signed/parasitics/$$spef.spef $$out/$$level.$$spef.spef; \
+	  done; \
+	  cp $$dir/final/final.gds $$out/$$level.gds; \
+	  cp $$dir/final/final.v $$out/$$level.v; \
+	  cp $$dir/views/$$level.lef $$dir/views/$$level.pins $$out/; \
+	  for corner in $(corners); do cp $$dir/views/$${level}_$$corner.lib $$out/; done; \
+	  for mode in $(handoff_modes); do cp $$dir/views/$$level.$$mode.sdc $$out/; done; \
+	  echo "[$$level] views of release 2.0 in $$out"; \
+	done
+
+views-2.0-timing: views-2.0-collect
+	python3 checks/handoff_timing.py --views $(C_HANDOFF) --signoff $(BUILD)/signoff --name westbury=westbury_2_0 \
+	  --logs $(BUILD)/handoff_timing_westbury_2_0 --sta "$(STA)" --jobs $(THREADS)
+
+# Manifest of the views, the tile's compared with release 1.0's (all must be the same) and the top's with
+# release 1.1's, with the date stamps of GDS and SPEF left out
+views-2.0-manifest: views-2.0-timing
+	python3 flow/manifest.py $(C_HANDOFF)/westbury_tile $(C_HANDOFF)/westbury
+	python3 eco/view_digest.py $(C_HANDOFF)/westbury_tile --against runs/manifests/release_1_0_westbury_tile.tsv \
+	  | tee $(C_HANDOFF)/westbury_tile.against_1_0.txt
+	@if grep -qvE '^views | same$$' $(C_HANDOFF)/westbury_tile.against_1_0.txt; then \
+	  echo "[westbury_2_0] the tile's views differ from release 1.0's"; exit 1; fi
+	python3 eco/view_digest.py $(C_HANDOFF)/westbury --against runs/manifests/release_1_1_westbury.tsv \
+	  | tee $(C_HANDOFF)/westbury.against_1_1.txt
+
+# The project's checks on the compact top
+checks-2.0: rev-sources
+	$(MAKE) --no-print-directory checks CHECK_TOP=$(C_SIGNOFF) TOP_DEF=$(C)/final/final.def \
+	  RTL_FILES="$(REV_FILES)" CHECK_BUILD=$(BUILD)/checks_westbury_2_0
+
+# Picture of the routed compact top, committed under doc/images
+picture-2.0: doc/images/westbury_2_0.png
+
+doc/images/westbury_2_0.png: $(C)/final/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,westbury_2_0,picture,PICTURE_LEFS="$(westbury_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.45 \
+	  $(DRAW) flow/picture.tcl)
+
+# The floorplan check must reject a bad copy of release 2.0's placed top
+.PHONY: check-floorplan-2.0-bad
+check-floorplan-2.0-bad: place-2.0
+	@mkdir -p $(BUILD)/checks_westbury_2_0
+	python3 checks/floorplan_bad_top.py $(C)/6_place.def --out $(BUILD)/checks_westbury_2_0/floorplan_bad.def
+	@if $(westbury_2_0_ENV) CHECK_DEF=$(BUILD)/checks_westbury_2_0/floorplan_bad.def $(PNR) checks/floorplan_check.tcl \
+	    > $(BUILD)/checks_westbury_2_0/floorplan_bad.log 2>&1; then \
+	  echo "[case] the check passed a bad layout"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/checks_westbury_2_0/floorplan_bad.log
+	@while read -r line; do \
+	  grep -qxF -- "$$line" $(BUILD)/checks_westbury_2_0/floorplan_bad.log || { echo "[case] missing: $$line"; exit 1; }; \
+	done < tests/cases/checks/floorplan/top_2_0_expected.txt
+	@echo "[case] the check failed as expected"
+
 include ci.mk

@@ -75,23 +75,23 @@ REPORT_STAGE ?= final/final
 REPORT_CORNER ?= FF
 REPORT_DIR ?= $(BUILD)/reports
 REPORT_CONSTRAINTS ?= constraints
-report_level = $(if $(filter tile,$(1)),westbury_tile,westbury)
+report_level = $(if $(filter tile,$(1)),westbury_tile,$(if $(filter 2.0,$(1)),westbury_2_0,westbury))
 
-.PHONY: report-ports report-ports-tile report-ports-top report-hold report-hold-tile report-hold-top
+.PHONY: report-ports report-ports-tile report-ports-top report-ports-2.0 report-hold report-hold-tile report-hold-top report-hold-2.0
 
 report-ports: report-ports-tile report-ports-top
 
 report-hold: report-hold-tile report-hold-top
 
-report-ports-tile report-ports-top: report-ports-%:
+report-ports-tile report-ports-top report-ports-2.0: report-ports-%:
 	$(call need,PNR)
 	@mkdir -p $(REPORT_DIR)
-	$($(call report_level,$*)_ENV) FLOW_SDC=$(REPORT_CONSTRAINTS)/$(call report_level,$*).sdc \
+	$($(call report_level,$*)_ENV) FLOW_SDC=$(REPORT_CONSTRAINTS)/$($(call report_level,$*)_MODULE).sdc \
 	    REPORT_DIR=$(REPORT_DIR) REPORT_STAGE=$(REPORT_STAGE) $(PNR) checks/port_reach.tcl
 
-report-hold-tile report-hold-top: report-hold-%:
+report-hold-tile report-hold-top report-hold-2.0: report-hold-%:
 	$(call need,PNR)
 	@mkdir -p $(REPORT_DIR)
-	$($(call report_level,$*)_ENV) FLOW_SDC=$(REPORT_CONSTRAINTS)/$(call report_level,$*).sdc \
+	$($(call report_level,$*)_ENV) FLOW_SDC=$(REPORT_CONSTRAINTS)/$($(call report_level,$*)_MODULE).sdc \
 	    REPORT_DIR=$(REPORT_DIR) REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$(REPORT_CORNER) \
 	    REPORT_SPEF=$(BUILD)/signoff/$(call report_level,$*)/parasitics/$(REPORT_CORNER).spef $(PNR) checks/hold_buffers.tcl

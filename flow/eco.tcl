@@ -2,12 +2,24 @@
 
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-open_stage 10_route $hold_corners
+
+# Extract ahead of the SDC where the settings give one corner and mode, so that its port budgets count from the
+# mean clock arrival of the routed tree at that corner, as sign-off counts them
+if {[info exists eco_corner]} {
+    set corner $eco_corner
+    set ::SIGNOFF_MODE $eco_mode
+    read_libraries
+    read_db $results/10_route.odb
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_constraints
+} else {
+    open_stage 10_route $hold_corners
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_dont_use $dont_use
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {![info exists eco_corner]} { extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules }
 
 # Note the slack left by routing
 set setup [sta::worst_slack -max]

@@ -1,0 +1,16 @@
+Release manifests
+=================
+
+These files are generated and committed as references for later releases.
+
+``release_1_0_westbury_tile.tsv`` and ``release_1_0_westbury.tsv``
+   Digests of release 1.0's hand-off views from release run r2, without the
+   date stamps of GDS and SPEF, written by ``eco/view_digest.py --out``.
+
+``release_1_1_westbury.tsv``
+   The same for release 1.1's top, from release run r3.
+
+``release_1_1_westbury_pins.def``
+   Die area, macros and pins of release 1.1's routed top from release run r3,
+   written by ``flow/pins_def.py``. Release 2.0's sign-off holds its ports and
+   pin order to this file (``[frozen]`` in ``signoff/westbury_2_0.toml``).
