@@ -91,10 +91,12 @@ define equiv_final_run
 	  || { tail -3 $(2)/run.log; echo "[equiv] $(1): see $(2)/run.log"; exit 1; }
 endef
 
-# equiv-final proves the current release, 1.1: the tile, the revised top, and release 1.0's top against the
-# revised RTL. equiv-final-1.0 proves release 1.0's two levels.
-.PHONY: equiv-final equiv-final-1.0 equiv-final-tile equiv-final-top equiv-final-bad
-equiv-final: equiv-final-tile equiv-rev equiv-rev-start
+# equiv-final proves the current release, 2.0: the tile and the compact top against release 1.1's RTL.
+# equiv-final-1.1 proves release 1.1 (the tile, the revised top, and release 1.0's top against the revised RTL),
+# and equiv-final-1.0 proves release 1.0's two levels.
+.PHONY: equiv-final equiv-final-1.1 equiv-final-1.0 equiv-final-tile equiv-final-top equiv-final-bad equiv-2.0
+equiv-final: equiv-final-tile equiv-2.0
+equiv-final-1.1: equiv-final-tile equiv-rev equiv-rev-start
 equiv-final-1.0: equiv-final-tile equiv-final-top
 
 # Only the final database is read, so the layout is never rebuilt from here
@@ -155,3 +157,9 @@ equiv-rev-start-bad: rev-sources
 	done
 	$(call equiv_final_run,release 1.0 against $(REV) with only $(firstword $(REV_CUT)) cut,$(EQUIV_FINAL)/$(REV)_bad,NOT-EQUIVALENT)
 	@echo "[equiv] the check refuted release 1.0 with one counter left in, as expected"
+
+# Release 2.0: the compact top's routed netlist against release 1.1's RTL
+equiv-2.0: rev-sources
+	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury_2_0,$(BUILD)/westbury_2_0/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
+	$(call equiv_final_run,westbury_2_0,$(EQUIV_FINAL)/westbury_2_0,EQUIVALENT)
+	@echo "[equiv] release 2.0's routed top equals its RTL"
