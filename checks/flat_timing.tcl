@@ -184,6 +184,32 @@ proc check {} {
         if {$chain_worst($label) < 0} { lappend failures [format "chain %s %.1f ps" $label $chain_worst($label)] }
     }
 
+    # Compare the clock's arrival at neighbouring tiles, which the chain paths between them see as skew
+    set neighbour_worst 0.0
+    for {set index 0} {$index < $tiles} {incr index} {
+        set pin [get_pins -quiet u_tile$index/clk]
+        if {$pin eq ""} { fail "u_tile$index has no clk pin" }
+        with_output_to_variable report [list report_arrival $pin]
+        if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} { fail "no arrival of clk at u_tile$index/clk: $report" }
+        set tile_arrival($index) [expr {($early + $late) / 2.0}]
+        if {$index} {
+            set difference [expr {$tile_arrival($index) - $tile_arrival([expr {$index - 1}])}]
+            puts [format "clk at u_tile%d %.1f ps, %+.1f ps from u_tile%d" $index $tile_arrival($index) $difference [expr {$index - 1}]]
+            set neighbour_worst [expr {max($neighbour_worst, abs($difference))}]
+        } else {
+            puts [format "clk at u_tile0 %.1f ps" $tile_arrival(0)]
+        }
+    }
+    puts [format "neighbour skew between tiles %.1f ps at most" $neighbour_worst]
+
+    # Report the port path that sets hold at the attribute port's ready input
+    set ready_paths [find_timing_paths -path_delay min -from [get_ports -quiet attr_ready] -to [get_cells -quiet u_output.attr_valid*]]
+    if {[llength $ready_paths]} {
+        puts [format "hold attr_ready to u_output.attr_valid %.1f ps" [get_property [lindex $ready_paths 0] slack]]
+    } else {
+        puts "hold attr_ready to u_output.attr_valid: no path"
+    }
+
     # Measure insertion delay and skew over every register, tiles included
     # Each clock pin counts midway between its early and late arrival, so the 5% OCV spread is not taken as skew.
     # Only standard cells count, because the SRAMs are clocked early on purpose.
@@ -218,8 +244,8 @@ proc check {} {
     if {$skew_worst > $skew_limit} { lappend failures [format "skew %.1f ps over %.0f" $skew_worst $skew_limit] }
 
     # Give the verdict
-    set figures [format "setup %.1f ps, hold %.1f ps, chain setup %.1f ps, chain hold %.1f ps, insertion %.1f ps, skew %.1f ps" \
-        $slack(setup) $slack(hold) $chain_worst(setup) $chain_worst(hold) $latency_worst $skew_worst]
+    set figures [format "setup %.1f ps, hold %.1f ps, chain setup %.1f ps, chain hold %.1f ps, insertion %.1f ps, skew %.1f ps, neighbour skew %.1f ps" \
+        $slack(setup) $slack(hold) $chain_worst(setup) $chain_worst(hold) $latency_worst $skew_worst $neighbour_worst]
     if {[llength $failures]} { fail "$corner: [join $failures {, }] ($figures)" }
     puts "PASS flat timing $corner: $figures"
 }
