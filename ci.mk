@@ -29,8 +29,8 @@ ci: ci-tools
 	$(call ci_step,3,sign-off of the sources,ci-signoff)
 	$(call ci_step,4,tile flow to the scan stitch and its gate,ci-gate)
 	$(call ci_step,5,equivalence of the stitched tile,ci-equiv)
-	$(call ci_step,6,early sign-off of both levels,ci-early)
-	$(call ci_step,7,tile floorplan check,ci-floorplan)
+	$(call ci_step,6,early sign-off of both levels of release 2.0,ci-early)
+	$(call ci_step,7,floorplan checks of the tile and release 2.0's top,ci-floorplan)
 	@echo; echo "==== summary"
 	@total=0; failed=0; \
 	  while IFS='|' read -r step result seconds; do \
@@ -62,7 +62,7 @@ ci-fma32:
 	  tail -4 $(CI_LOGS)/fma32.log; \
 	  [ $$status -eq 0 ] && grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(CI_LOGS)/fma32.log
 
-# Sign-off of both levels, side by side
+# Sign-off runs side by side
 # A verdict of PARTIAL or OPEN passes, and FAIL or ERROR fails.
 # $(1) run name, $(2) configuration and options
 signoff_start = signoff run $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1) > $(CI_LOGS)/$(1).log 2>&1 & runs="$$runs $$!:$(1)";
@@ -81,13 +81,15 @@ done; \
 exit $$failed
 endef
 
-# Release 1.0's sources, and the revision's with the patches applied
+# Tile, release 1.0's top and release 2.0's top
+# Release 1.1's configuration is left out because it reads the same design.json, RTL and bench as release 2.0's
+# (build/westbury_1_1/src/design.json). Its source checks would only repeat release 2.0's.
 ci-signoff: rev-sources
 	@mkdir -p $(CI_LOGS)
 	@runs=; \
 	  $(call signoff_start,ci_tile,signoff/westbury_tile.toml --only $(CI_SIGNOFF_CHECKS)) \
 	  $(call signoff_start,ci_top,signoff/westbury.toml --only $(CI_SIGNOFF_CHECKS)) \
-	  $(call signoff_start,ci_$(REV),signoff/$(REV).toml --only $(CI_SIGNOFF_CHECKS)) \
+	  $(call signoff_start,ci_westbury_2_0,signoff/westbury_2_0.toml --only $(CI_SIGNOFF_CHECKS)) \
 	  $(signoff_judge)
 
 ci-gate: flow-gate-tile check-flow-gate-bad
@@ -127,14 +129,14 @@ check-flow-gate-bad:
 
 ci-equiv: equiv-tile
 
-ci-early: place-tile views-tile place-top
+ci-early: place-tile views-tile place-2.0
 	@mkdir -p $(CI_LOGS)
 	@runs=; \
 	  $(call signoff_start,ci_tile_early,signoff/westbury_tile.toml --early $(BUILD)/westbury_tile/6_place.def) \
-	  $(call signoff_start,ci_top_early,signoff/westbury.toml --early $(BUILD)/westbury/6_place.def) \
+	  $(call signoff_start,ci_westbury_2_0_early,signoff/westbury_2_0.toml --early $(BUILD)/westbury_2_0/6_place.def) \
 	  $(signoff_judge)
 
-ci-floorplan: check-floorplan-tile check-floorplan-bad
+ci-floorplan: check-floorplan-tile check-floorplan-bad check-floorplan-2.0 check-floorplan-2.0-bad
 
 # Bench built with one attribute pipeline
 ONE_PIPE_RUNS := workload mixed sizes minimum
