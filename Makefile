@@ -380,10 +380,13 @@ C_HANDOFF := $(BUILD)/views_westbury_2_0
 C_SIGNOFF := $(BUILD)/signoff/westbury_2_0
 
 $(C)/views/westbury.%.sdc: $(call stamp,$(C)/final/final.odb flow/handoff_sdc.tcl $(HANDOFF_CONSTRAINTS)/westbury.sdc \
-	/opt/signoff/sdc.tcl $(C_SIGNOFF)/parasitics/SS.spef $(C_SIGNOFF)/parasitics/FF.spef) $(westbury_2_0_COMMON)
+	/opt/signoff/sdc.tcl $(C_SIGNOFF)/parasitics/SS.spef $(C_SIGNOFF)/parasitics/FF.spef \
+	$(foreach mode,$(handoff_modes),$(C_SIGNOFF)/timing/$(mode)/SS/effective.sdc $(C_SIGNOFF)/timing/$(mode)/FF/effective.sdc)) \
+	$(westbury_2_0_COMMON)
 	@mkdir -p $(@D)
 	$(call run_stage,westbury_2_0,handoff_sdc_$*,$(westbury_2_0_ENV) SIGNOFF_MODE=$* FLOW_SDC=$(HANDOFF_CONSTRAINTS)/westbury.sdc \
-	  FLOW_SPEF=$(C_SIGNOFF)/parasitics/@CORNER@.spef FLOW_HANDOFF_SDC=$@ $(PNR) flow/handoff_sdc.tcl)
+	  FLOW_SPEF=$(C_SIGNOFF)/parasitics/@CORNER@.spef FLOW_SIGNOFF_SDC=$(C_SIGNOFF)/timing/$*/@CORNER@/effective.sdc \
+	  FLOW_HANDOFF_SDC=$@ $(PNR) flow/handoff_sdc.tcl)
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(C)/logs/handoff_sdc_$*.log; then \
 	  rm -f $@; echo "[westbury_2_0] $(HANDOFF_CONSTRAINTS)/westbury.sdc names objects that the layout lacks"; exit 1; fi
 

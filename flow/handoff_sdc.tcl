@@ -41,8 +41,9 @@ proc register_arrivals {clock} {
     return $found
 }
 
-# Pick the register nearest the mean early and late arrival at every corner
-proc nearest_mean {arrivals} {
+# Pick the register nearest the mean early and late arrival at every corner, or nearest the arrivals of the
+# registers that sign-off's own constraints name at each corner, where those are given
+proc nearest_mean {arrivals {targets {}}} {
     global corners
     set count [dict size $arrivals]
     set mean {}
@@ -51,6 +52,9 @@ proc nearest_mean {arrivals} {
             set sum 0.0
             dict for {pin times} $arrivals { set sum [expr {$sum + [lindex [dict get $times $each] $side]}] }
             dict set mean $each $side [expr {$sum / $count}]
+            if {[dict exists $targets $each]} {
+                dict set mean $each $side [lindex [dict get $arrivals [dict get $targets $each] $each] $side]
+            }
         }
     }
     set ranked {}
@@ -84,10 +88,24 @@ foreach line [split $text \n] {
     if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin} $line -> name]} { dict set reference $name "" }
 }
 dict for {name _} $reference {
-    lassign [nearest_mean [register_arrivals [get_clocks $name]]] off pin
+    set arrivals [register_arrivals [get_clocks $name]]
+    set targets {}
+    if {[info exists ::env(FLOW_SIGNOFF_SDC)]} {
+        foreach each $corners {
+            set file [string map [list @CORNER@ $each] $::env(FLOW_SIGNOFF_SDC)]
+            set source [open $file]
+            set pattern [string map [list @NAME@ $name] {\-clock \[get_clocks \{@NAME@\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}}]
+            set found [regexp -- $pattern [read $source] -> pin]
+            close $source
+            if {!$found || ![dict exists $arrivals $pin]} { error "$file names no register of $name as its reference" }
+            dict set targets $each $pin
+            puts "$name: sign-off counts $each budgets from $pin"
+        }
+    }
+    lassign [nearest_mean $arrivals $targets] off pin
     dict set reference $name $pin
-    puts [format "%s: reference pin %s, within %.3f ps of the mean early and late arrival at %s" $name $pin $off \
-        [join $corners " and "]]
+    puts [format "%s: reference pin %s, within %.3f ps of the %s early and late arrival at %s" $name $pin $off \
+        [expr {[dict size $targets] ? "sign-off references'" : "mean"}] [join $corners " and "]]
 }
 
 # Put in the reference registers.
