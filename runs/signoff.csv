@@ -27,6 +27,20 @@ westbury_1_1,setup_slack_ns,0.030384
 westbury_1_1,synth_cells,12700
 westbury_1_1,timed_endpoints,30858
 westbury_1_1,wire_length_um,212226
+westbury_2_0,bench_pixels_per_kclock,500
+westbury_2_0,cell_area_um2,3057.44
+westbury_2_0,core_area_um2,23394.8
+westbury_2_0,die_area_um2,69107
+westbury_2_0,excepted_endpoints,11204
+westbury_2_0,exceptions,5
+westbury_2_0,hold_slack_ns,0.007808
+westbury_2_0,max_delays_ns,5.888
+westbury_2_0,period_ns,0.888
+westbury_2_0,power_mw,136.569
+westbury_2_0,setup_slack_ns,0.039377
+westbury_2_0,synth_cells,12700
+westbury_2_0,timed_endpoints,30858
+westbury_2_0,wire_length_um,186782
 westbury_tile,bench_pixels_per_kclock,500
 westbury_tile,cell_area_um2,3021.24
 westbury_tile,core_area_um2,5044.1
