@@ -132,3 +132,73 @@ run, assertion or layout run that covers the case. Bench runs are the
      - Flush after rounding with an unbounded exponent, flushed zeros
        keep their sign, every NaN is 0x7FC00000.
      - model tests, ``tests/fma32_tb.sv``, ``test=kill``
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (``doc/plan.rst``, section Release 2.0
+floorplan) was reviewed against release 1.1's layout before the compact
+outline was built. Runs c1 to c8 are recorded in
+``runs/compact_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - C1
+     - Both output SRAMs are R0 with west-face pins and one 256-bit write
+       register drives both, so about 620 nets cross bank 0's cut, where
+       only M6 passes over the macro. A lower strip narrows the bands
+       beside it at the pin face that already left 22 tracks of
+       overflow.
+     - serious
+     - The banks face each other (bank 0 MY, pins east; bank 1 R0, pins
+       west) across a 34 um column, and the strip's height was fixed
+       after a global route of release 1.1's netlist on that floorplan.
+     - ``make report-route`` on w9 and c8: 642 nets on 1,573 tracks
+       at bank 0's pin face before, 379 on 1,109 after; global routes
+       of c1, c5 and c8 end with no overflow; congestion maps in
+       ``runs/images``
+   * - C2
+     - The flow and the floorplan check select the top's steps by the
+       level name ``westbury``, so ``westbury_2_0`` loses the SRAM tap
+       halos, runs ``make_tracks`` twice, links the wrong module and
+       skips the top's check items.
+     - minor
+     - Steps and check items follow the level's settings
+       (``level_kind``, ``top_module``).
+     - ``make check-floorplan-2.0``: every item passes on c8's placed
+       top; ``make check-floorplan-2.0-bad`` fails a bad copy of it on
+       outline, channels, pin span and SRAM orientation (both in CI)
+   * - C3
+     - The plan gave the chain launch registers as the reason for the
+       8 um west margin, but they sit in the strip; the column carries
+       the 128 chain nets up to tile 0's west pins.
+     - minor
+     - Reason corrected in the plan; the margin stays 8 um.
+     - global route of c8: the west column uses 13.0% of its tracks
+       beside the strip and 9.5% beside tile 0, with no overflow
+   * - C4
+     - A 3 um gap with the SRAMs' top set 1.5 um into it leaves 1.8 um
+       above the output SRAMs, where 38 of each of tiles 6 and 7's south
+       pins turn.
+     - minor
+     - The SRAMs' top is set by a band of its own (3.0 um, 3.12 um
+       after snapping), counted in C1's track budget.
+     - c8: 175 tracks above bank 0 for 16 nets in the global route;
+       detailed route and ECO with no violation; sign-off ``routing``
+       and ``drc`` pass
+   * - C5
+     - Suspected: the rebuilt clock tree moves the mean arrival from
+       which flat timing counts the port budgets, so flat FF hold at
+       ``attr_ready`` to ``u_output.attr_valid`` (+3.4 ps in release
+       1.0) could fall below zero.
+     - not shown
+     - None needed.
+     - ``make checks-2.0`` on c8: +9.2 ps (release 1.1: +2.6 ps); the
+       worst flat FF hold is +5.1 ps on ``quad_slot[0]``

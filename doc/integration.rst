@@ -1,7 +1,7 @@
 Westbury-BCI integration notes
 ==============================
 
-``westbury`` is a hard block of 452.628 x 168.21 um on ASAP7 that
+``westbury`` is a hard block of 431.622 x 160.110 um (release 2.0) on ASAP7 that
 interpolates perspective-correct FP32 attributes for eight pixels at a
 time. Eight identical ``westbury_tile`` macros stand in one row along its
 north edge, above a strip that holds the quad queue, six 256x32
@@ -16,8 +16,96 @@ the flow and RTL of commit ``3d16b96``. Whole sign-off runs gave SIGNOFF
 PASS for both layouts, and the project checks passed on them (see
 ``runs/closure.rst``). Release 1.1 is the same tile and the top of run
 e3, which is w9 after a functional ECO of the register port (see
-`Release 1.1`_). Every figure below names the run that made it, and
-figures of the top are release 1.0's unless that section changes them.
+`Release 1.1`_). Release 2.0 is release 1.1's function on a smaller top,
+run c8 (see `Release 2.0`_). Every figure below names the run that made
+it, and figures of the top are release 1.0's unless those sections change
+them.
+
+Release 2.0
+-----------
+
+Release 2.0's top is 431.622 x 160.110 um (69,107 um2), against
+452.628 x 168.21 um. Its function, register map, handshake, clocks,
+resets, port budgets and tile are those of release 1.1, and its pins
+keep their edges, layers and order, but every pin has moved along its
+edge. ``make signoff`` collects its views in
+``build/views_westbury_2_0/westbury/`` and
+``build/views_westbury_2_0/westbury_tile/`` with the files and manifest
+of `Views`_, checks that each file of the tile equals release 1.0's
+(date stamps aside) and lists which of the top's differ from release
+1.1's. All of the top's files differ.
+
+.. list-table:: Pins of release 2.0 (run c8)
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``setup_*``, in release 1.1's order
+     - south
+     - M5
+     - x 9.1 to 107.4
+   * - ``quad_*``, with ``clk`` and ``rst_n`` between ``quad_x1[0]`` and
+       ``quad_x1[1]``
+     - south
+     - M5
+     - x 117.0 to 180.8, ``clk`` at 148.5 and ``rst_n`` at 149.3
+   * - ``attr_*``, in release 1.1's order
+     - south
+     - M5
+     - x 319.6 to 427.1
+   * - ``cfg_clk``, ``cfg_rst_n``, ``reg_*``
+     - west
+     - M4
+     - y 2.2 to 30.7
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - y 31.1 to 46.8
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 22 straps each over the whole height, 20 um apart
+
+The quad port's pins now lie over the quad queue, west of the middle of
+the edge, so ``clk`` enters 148.5 um from the west corner. The top's
+clock tree was rebuilt for the new tile positions. Figures of run c8
+(``runs/compact_2_0.rst``) that an integrator reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (e3)
+     - release 2.0 (c8)
+   * - clock insertion across the hierarchy, SS and FF
+     - 321.9, 187.0 ps
+     - 307.4, 185.3 ps
+   * - clock skew across the hierarchy, SS and FF
+     - 54.9, 34.6 ps
+     - 49.3, 39.2 ps
+   * - arrival difference of ``clk`` between neighbouring tiles, SS and FF
+     - 16.5, 13.5 ps
+     - 20.2, 15.9 ps
+   * - setup and hold slack at sign-off
+     - +30.4, +6.4 ps
+     - +39.4, +7.8 ps
+   * - hand-off timing against sign-off
+     - 0.33 ps
+     - 0.47 ps
+   * - static IR drop, worst rail
+     - 0.916%
+     - 0.923%
+   * - power at TT on the workload
+     - 137.2 mW
+     - 136.6 mW
+
+The hand-off SDC of release 2.0 names, for each clock, the register
+nearest the arrivals of the registers that sign-off counted its budgets
+from at SS and FF. The rest of these notes describe release 1.0 and hold
+for release 2.0 where no figure is given, with the outline above in
+place of the one in `Physical`_.
 
 Release 1.1
 -----------

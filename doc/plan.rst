@@ -397,6 +397,135 @@ pins, the deskew lanes, and the two output SRAMs with the drain logic
 under tiles 6 and 7. Every SRAM faces its pins (left edge, M4) to the
 logic that it serves.
 
+Release 2.0 floorplan
+---------------------
+
+Release 2.0 keeps release 1.1's netlist, tile and pin order, and fits the
+top into at most 70,000 um2. The tile row sets the width and the tile's
+height most of the height, so the area comes back from the channels, the
+strip and the gap. Each figure below is set from what its region must
+carry, measured on release 1.1's layout (global route of run w9, which
+release 1.1's ECO left as it was) with ``make report-route``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+     - what sets it
+   * - channel
+     - 5.06 um
+     - 1.99 um
+     - 128 chain nets each, straight on their M4 pins, no cells
+   * - strip, die edge to the SRAMs' top
+     - 60.1 um
+     - 52.5 um
+     - tallest SRAM (46.8 um) and the band below it
+   * - band above the SRAMs
+     - 3.6 um
+     - 3.1 um
+     - the tiles' south pins turning over the output SRAMs
+   * - margins
+     - 8.0 um west, 3.5 um elsewhere
+     - unchanged
+     - register port pins and the chain nets' climb to tile 0
+   * - die
+     - 452.63 x 168.21 um, 76,137 um2
+     - 431.62 x 160.11 um, 69,107 um2
+     - width 8.0 + 8 x 50.76 + 7 x 2.0 + 3.5, height 3.5 + 49 + 3 + 100.98 + 3.5, snapped to the site and row
+
+The settings are in ``flow/settings/westbury_2_0.tcl`` (channel 2.0,
+strip 49, gap 3.0 and band 3.0 um), which extends release 1.1's.
+
+Output SRAMs
+~~~~~~~~~~~~
+
+In release 1.1 both output SRAMs are R0 with their pins on the west face,
+so the 256-bit write register drives bank 1 across bank 0, and bank 1's
+read data returns across it. At bank 0's pin face the global route counts
+642 nets crossing against 1,573 free horizontal tracks. Over the SRAM,
+where only M6 passes, 413 nets use 635 tracks (0.65), and this is where
+the 22 tracks of overflow lay. In release 2.0 bank 0 is mirrored (MY)
+under the west side of tile 6 with its pins east, and bank 1 stays R0
+under the east side of tile 7 with its pins west, so both faces look into
+a 34 um column under the channel between the two tiles. Bank 1's read
+data then ends in that column, and only the write data and the lanes
+from the deskew cross bank 0. The expected demand at bank 0's face is
+642 - 256 = 386 nets, and the global route of release 2.0 counts 379.
+
+.. list-table:: Supply and demand of horizontal tracks at bank 0's pin face (global route, ``make report-route``)
+   :header-rows: 1
+
+   * - band
+     - release 1.1 (x = 359.1 um)
+     - release 2.0 (x = 359.1 um)
+   * - below the SRAM
+     - 728 tracks, 173 nets
+     - 310 tracks, 99 nets
+   * - over the SRAM (M6)
+     - 635 tracks, 413 nets
+     - 624 tracks, 264 nets
+   * - above the SRAM
+     - 210 tracks, 56 nets
+     - 175 tracks, 16 nets
+   * - whole cut
+     - 1,573 tracks, 642 nets (0.41)
+     - 1,109 tracks, 379 nets (0.34)
+
+The write register itself is left where timing-driven placement puts it,
+along the top of the strip west of bank 0. Holding it, or the read select
+and output queue, in the column with a placement region cost 24,525 and
+54,184 tracks of overflow, because the placer keeps all other cells out
+of a region, the unnamed logic of those registers included
+(``runs/compact_2_0.rst``, runs c2 to c4). Either way the 256 write nets
+cross bank 0 once.
+
+Strip height
+~~~~~~~~~~~~
+
+The strip must hold the 46.8 um SRAMs, keep their 1 um halo clear, join
+their M4 supply pins to the M5 straps, and carry below them what M6 over
+the SRAMs does not. At 49 um from the south margin, with the SRAMs' tops
+at the strip's top, 5.7 um remain below the output SRAMs. That band gives
+310 horizontal tracks at bank 0's face (about 57 a micron on M2, M4 and
+M6), against 99 nets in release 2.0 and 173 in release 1.1's taller
+band. A strip 2 um lower would leave about 200 tracks there for the same
+demand and gain only 860 um2, which the area goal does not need, so the
+plan's 49 um stands.
+
+Band above the SRAMs
+~~~~~~~~~~~~~~~~~~~~
+
+Under tiles 6 and 7, 38 of each tile's 44 south pins (``clk`` among them)
+sit over an output SRAM. Their M5 wires turn onto M4 or M6 in the band
+between the SRAM's top and the tile row, or onto M6 over the SRAM. A
+3.0 um band (3.12 um after snapping to rows) gives 175 horizontal tracks
+at bank 0's face, against the 38 that one tile's pins can ask for at a
+cut, and 16 in the global route. The gap to the tile row is the same
+3 um.
+
+West column and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 8 um west margin carries the 128 chain nets from the launch register
+in the strip up to tile 0's west pins, and the register port's pins. No
+rows lie beside tile 0. A 6 um column overflowed in the first top runs,
+so it stays 8 um: in release 2.0's global route its strip part uses 13.0%
+of its tracks and its tile-row part 9.5%, with no overflow. The channels
+carry only the chain nets, straight on M4 (8.0% of M4, 1.5% of all
+layers), so 2 um serves, within the 8 um limit.
+
+South ports
+~~~~~~~~~~~
+
+Pins keep their edges and order. The setup port sits under the
+coefficient SRAMs (2% to 25% of the width), the quad port over the quad
+queue (27% to 42%, ``clk`` and ``rst_n`` at its centre) and the
+attribute port under the output SRAMs and the column between them (74% to
+99%). The quad queue then settles over its pins, and the output
+registers and the read select between the banks and under them.
+
 Budgets
 -------
 

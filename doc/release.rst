@@ -1,6 +1,135 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1 on a smaller top outline: 431.62 x 160.11 um
+(69,107 um2) in place of 452.63 x 168.21 um (76,137 um2). Its RTL, model,
+bench, register map, ports, pin order, timing budgets and throughput are
+those of release 1.1, and its tile is release 1.0's, whose views are
+unchanged (date stamps aside). The top is placed and routed afresh with
+2 um channels, a 49 um strip and a 3 um gap, and with the two output
+SRAMs facing each other (``doc/plan.rst``, section Release 2.0
+floorplan).
+
+``make signoff`` builds the tile and the compact top from a clean
+checkout, signs both off with the release bars
+(``signoff/westbury_tile.toml``, ``signoff/westbury_2_0.toml``), proves
+the routed netlists against the RTL (``make equiv-final``), runs the
+project's checks on the compact top (``make checks-2.0``) and collects
+its views with a manifest (``make views-2.0-manifest``). Run c8's whole
+sign-off of the compact top gave SIGNOFF PASS (30 checks,
+``runs/compact_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - settings of the compact top, beside release 1.1's
+     - ``flow/settings/westbury_2_0.tcl``
+   * - sign-off configuration, with the locked limits of release 2.0
+     - ``signoff/westbury_2_0.toml``, ``signoff/westbury_2_0.limits.toml``
+   * - release 1.1's pins and views, for comparison
+     - ``runs/manifests/``
+   * - records of the layout runs and of the release run
+     - ``runs/compact_2_0.rst``, ``runs/release.rst``
+
+The figures of release 2.0 that differ from release 1.1's are those of
+the top (runs e3 and c8, the same as r3 and r4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.1
+     - release 2.0
+   * - top outline
+     - 70,000 um2
+     - 452.63 x 168.21 um, 76,137 um2
+     - 431.62 x 160.11 um, 69,107 um2
+   * - setup at SS, 888 ps
+     - slack >= 0
+     - +30.4 ps
+     - +39.4 ps
+   * - hold at SS, TT and FF
+     - slack >= 0
+     - +6.4 ps
+     - +7.8 ps
+   * - flat timing with eight tiles, SS
+     - slack >= 0
+     - setup +25.6 ps, hold +9.6 ps
+     - setup +25.5 ps, hold +17.6 ps
+   * - flat timing with eight tiles, FF
+     - slack >= 0
+     - setup +231.1 ps, hold +2.6 ps
+     - setup +254.1 ps, hold +5.1 ps
+   * - clock insertion and skew across the hierarchy, SS
+     - 595 ps, 100 ps
+     - 321.9 ps, 54.9 ps
+     - 307.4 ps, 49.3 ps
+   * - channels between tiles
+     - 8 um
+     - 5.064 um
+     - 2.040 um
+   * - global-route overflow
+     -
+     - 22 tracks
+     - 0
+   * - static IR drop, worst rail
+     - 2.5%
+     - 0.916%
+     - 0.923%
+   * - power at TT on the workload
+     -
+     - 137.2 mW
+     - 136.6 mW
+   * - hold-buffer share of the top's cell area
+     - 8%
+     - 2.00%
+     - 1.71%
+   * - cells, cell area of the top
+     -
+     - 18,547, 3,094.5 um2
+     - 17,934, 3,057.4 um2
+   * - hand-off timing against sign-off
+     - 1 ps
+     - 0.33 ps
+     - 0.47 ps
+
+What an integrator must change from release 1.1:
+
+- The abstract (``westbury.lef``) is 431.622 x 160.110 um. Every pin has
+  moved along its edge, so take the positions from the new LEF or
+  ``westbury.pins``. Every pin keeps its edge, layer and place in the
+  order of its edge, which sign-off checked against release 1.1's pins
+  (``[frozen]`` with ``pin_order``).
+- The supply pins on M9 follow the new width. The Liberty views, the
+  netlist, the SPEF and the hand-off SDC are new files, with the same
+  ports and the same budgets.
+- Nothing changes in the register map, the protocol, the clocks or the
+  resets.
+
+Open in release 2.0, beside release 1.1's points:
+
+- The output buffer's write register lies west of bank 0 along the top
+  of the strip, not between the banks as the plan first put it. A
+  placement region held it there only by pushing the output queue out of
+  the column, and global routing overflowed (``runs/compact_2_0.rst``).
+- The timing ECO of the compact top repairs hold at FF alone, so setup at
+  SS fell from +113.9 to +39.4 ps while it mended three port paths of the
+  quad port. The other levels keep the two-corner ECO.
+- Release 1.1's source checks left CI, since release 2.0 reads the same
+  sources. Release 1.0's top keeps its own.
+
+Release 1.1 stays buildable with ``make signoff-1.1`` and release 1.0
+with ``make signoff-1.0``. Their flows are the ones of r3 and r2: the
+top's steps now follow settings of the level instead of its name, and
+the tile and release 1.0's top rebuilt to the same DEF, netlist, LEF and
+Liberty with those scripts, as did release 1.1's top.
+
 Release 1.1
 -----------
 
@@ -11,8 +140,8 @@ and lost the count (``doc/interface.rst``, section Counter writes and
 counts). Ports, register map, handshake, resets, throughput, timing
 budgets and the tile are those of release 1.0.
 
-The change is an ECO on release 1.0's routed top. ``make signoff``
-rebuilds release 1.0 at both levels, applies the patches of
+The change is an ECO on release 1.0's routed top. ``make signoff-1.1``
+(``make signoff`` until release 2.0) rebuilds release 1.0 at both levels, applies the patches of
 ``eco/westbury_1_1/`` to a copy of the sources under ``build/``,
 synthesizes the patched top, replaces the counters' next-state logic in
 the routed top (``flow/functional_eco.tcl``), signs off the tile and the
@@ -20,7 +149,8 @@ revised top with the release bars, proves the routed netlists, runs the
 project's checks on the revised top and collects its views.
 
 The release run of release 1.1 (r3, ``runs/release.rst``) is ``make
-signoff THREADS=8`` on a fresh clone of commit ``2271514``. It gave
+signoff THREADS=8`` on a fresh clone of commit ``2271514``, where that
+target built release 1.1. It gave
 SIGNOFF PASS with the release bars for ``westbury_tile`` (28 checks)
 and ``westbury_1_1`` (31 checks), proved the routed netlists, passed
 every project check on the revised top and collected its views, in 60

@@ -412,3 +412,25 @@ The revision's equivalence targets are in ``tools/equiv.mk``:
 Together the second and third rows show that the patch changed the next
 state of the two counters and nothing else. The first three rows ran on
 the layout of run e3 (``runs/eco_1_1.rst``).
+
+Release 2.0
+-----------
+
+Release 2.0 runs release 1.1's RTL, model and bench unchanged on a new
+top layout, so its function is verified as release 1.1's. The bench is
+the locked one (``signoff lock`` compares it). What is new is the layout,
+and it is covered by:
+
+- sign-off of ``signoff/westbury_2_0.toml`` on run c8, whose bench,
+  gate-level, coverage and mutant runs use the compact top's netlist
+  (SIGNOFF PASS, 30 checks, ``runs/compact_2_0.rst``);
+- ``make equiv-2.0``, part of ``equiv-final``: the compact top's routed
+  netlist against the patched RTL, with the same settings as the top's
+  proof above (EQUIVALENT, 0 open points on c8);
+- ``make checks-2.0``: flat timing with all eight tiles at SS and FF,
+  cell mix, tile array, four-state simulation and scan shift through the
+  21 chains on the compact top;
+- ``make check-floorplan-2.0`` and its bad copy, in CI.
+
+Mutant survivors are release 1.1's (top 11, 26 and 105), since the RTL
+and bench are the same.

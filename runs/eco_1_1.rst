@@ -9,6 +9,11 @@ builds it. Each run below is ``make rev-gds rev-views`` on the build of
 release 1.0 that reproduces run r2, with 8 threads. The ECO stage itself
 takes under a minute.
 
+.. figure:: ../doc/images/westbury_1_1_eco.png
+
+   Release 1.1's ECO: the 406 new cells, highlighted, among release
+   1.0's cells at the west end of the strip (``make rev-picture``)
+
 Expected difference
 -------------------
 

@@ -277,12 +277,96 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3095
      - ``release.rst``
+   * - c1
+     - top, release 2.0
+     - GDS and views
+     - +66.2 (router)
+     - 0
+     - +8.6 (router)
+     - 0
+     - 0
+     - not recorded
+     - ``compact_2_0.rst``
+   * - c2
+     - top, release 2.0
+     - global route, failed
+     - not reached
+     -
+     -
+     - 54,184
+     -
+     - not recorded
+     - ``compact_2_0.rst``
+   * - c3
+     - top, release 2.0
+     - global route, failed
+     - not reached
+     -
+     -
+     - 54,184
+     -
+     - not recorded
+     - ``compact_2_0.rst``
+   * - c4
+     - top, release 2.0
+     - global route, failed
+     - not reached
+     -
+     -
+     - 24,525
+     -
+     - not recorded
+     - ``compact_2_0.rst``
+   * - c5
+     - top, release 2.0
+     - whole sign-off, FAIL
+     - +113.9
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 3056
+     - ``compact_2_0.rst``
+   * - c6
+     - top, release 2.0
+     - slack, FAIL
+     - +113.9
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - not recorded
+     - ``compact_2_0.rst``
+   * - c7
+     - top, release 2.0
+     - slack, FAIL
+     - +51.0
+     - 0
+     - -3.2 (shift)
+     - 0
+     - 0
+     - not recorded
+     - ``compact_2_0.rst``
+   * - c8
+     - top, release 2.0
+     - whole sign-off, PASS
+     - +39.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 3057
+     - ``compact_2_0.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run
 t5 is t4's layout rebuilt on the RTL in which the assertions wait for the
 first reset: synthesis gave the same netlist, and the whole sign-off
 passed, gate-level runs and mutants included.
+
+Runs c1 to c8 build release 2.0's compact top on release 1.1's netlist
+(``compact_2_0.rst``). Runs c2 to c4 held registers in placement regions
+and stopped at global routing with the overflow given.
 
 Runs e1 to e3 are release 1.1's functional ECO on r2's top
 (``eco_1_1.rst``). The ECO routes only the touched nets incrementally
