@@ -184,26 +184,13 @@ proc check {} {
         if {$chain_worst($label) < 0} { lappend failures [format "chain %s %.1f ps" $label $chain_worst($label)] }
     }
 
-    # Compare the clock's arrival at neighbouring tiles, which the chain paths between them see as skew
-    set neighbour_worst 0.0
-    for {set index 0} {$index < $tiles} {incr index} {
-        set pin [get_pins -quiet u_tile$index/clk]
-        if {$pin eq ""} { fail "u_tile$index has no clk pin" }
-        with_output_to_variable report [list report_arrival $pin]
-        if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} { fail "no arrival of clk at u_tile$index/clk: $report" }
-        set tile_arrival($index) [expr {($early + $late) / 2.0}]
-        if {$index} {
-            set difference [expr {$tile_arrival($index) - $tile_arrival([expr {$index - 1}])}]
-            puts [format "clk at u_tile%d %.1f ps, %+.1f ps from u_tile%d" $index $tile_arrival($index) $difference [expr {$index - 1}]]
-            set neighbour_worst [expr {max($neighbour_worst, abs($difference))}]
-        } else {
-            puts [format "clk at u_tile0 %.1f ps" $tile_arrival(0)]
-        }
-    }
-    puts [format "neighbour skew between tiles %.1f ps at most" $neighbour_worst]
-
     # Report the port path that sets hold at the attribute port's ready input
-    set ready_paths [find_timing_paths -path_delay min -from [get_ports -quiet attr_ready] -to [get_cells -quiet u_output.attr_valid*]]
+    set ready_port [get_ports -quiet attr_ready]
+    set ready_cells [get_cells -quiet u_output.attr_valid*]
+    set ready_paths {}
+    if {[llength $ready_port] && [llength $ready_cells]} {
+        set ready_paths [find_timing_paths -path_delay min -from $ready_port -to $ready_cells]
+    }
     if {[llength $ready_paths]} {
         puts [format "hold attr_ready to u_output.attr_valid %.1f ps" [get_property [lindex $ready_paths 0] slack]]
     } else {
@@ -215,6 +202,7 @@ proc check {} {
     # Only standard cells count, because the SRAMs are clocked early on purpose.
     set latency_worst 0.0
     set skew_worst 0.0
+    set tile_latencies {}
     foreach clock [all_clocks] {
         set name [get_name $clock]
         set period [get_property $clock period]
@@ -229,6 +217,9 @@ proc check {} {
             } else {
                 fail "no arrival of $name at [get_full_name $pin]: $report"
             }
+            if {[regexp {^u_tile([0-9]+)/} [get_full_name $pin] -> index]} {
+                dict lappend tile_latencies $name,$index $latency
+            }
             if {!$pins || $latency > $latest} { set latest $latency; set latest_pin [get_full_name $pin] }
             if {!$pins || $latency < $earliest} { set earliest $latency; set earliest_pin [get_full_name $pin] }
             incr pins
@@ -240,6 +231,23 @@ proc check {} {
         set latency_worst [expr {max($latency_worst, $latest)}]
         set skew_worst [expr {max($skew_worst, $skew)}]
     }
+    # Compare the mean clock arrival at the registers of neighbouring tiles, which the chain paths see as skew
+    set neighbour_worst 0.0
+    for {set index 0} {$index < $tiles} {incr index} {
+        if {![dict exists $tile_latencies clk,$index]} { fail "clk reaches no register of u_tile$index" }
+        set values [dict get $tile_latencies clk,$index]
+        set tile_arrival($index) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$index} {
+            set difference [expr {$tile_arrival($index) - $tile_arrival([expr {$index - 1}])}]
+            puts [format "clk at u_tile%d: %.1f ps on average, %+.1f ps from u_tile%d" $index $tile_arrival($index) \
+                $difference [expr {$index - 1}]]
+            set neighbour_worst [expr {max($neighbour_worst, abs($difference))}]
+        } else {
+            puts [format "clk at u_tile0: %.1f ps on average" $tile_arrival(0)]
+        }
+    }
+    puts [format "neighbour skew between tiles %.1f ps at most" $neighbour_worst]
+
     if {$latency_worst > $latency_limit} { lappend failures [format "insertion %.1f ps over %.0f" $latency_worst $latency_limit] }
     if {$skew_worst > $skew_limit} { lappend failures [format "skew %.1f ps over %.0f" $skew_worst $skew_limit] }
 

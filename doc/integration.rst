@@ -85,9 +85,10 @@ clock tree was rebuilt for the new tile positions. Figures of run c8
    * - clock skew across the hierarchy, SS and FF
      - 54.9, 34.6 ps
      - 49.3, 39.2 ps
-   * - arrival difference of ``clk`` between neighbouring tiles, SS and FF
-     - 16.5, 13.5 ps
-     - 20.2, 15.9 ps
+   * - difference of the mean ``clk`` arrival at the registers of
+       neighbouring tiles, SS and FF
+     - 14.9, 12.3 ps
+     - 17.1, 13.7 ps
    * - setup and hold slack at sign-off
      - +30.4, +6.4 ps
      - +39.4, +7.8 ps

@@ -174,8 +174,8 @@ extraction):
 
 ::
 
-   PASS flat timing SS: setup 25.5 ps, hold 17.6 ps, chain setup 459.5 ps, chain hold 179.8 ps, insertion 307.4 ps, skew 49.3 ps, neighbour skew 20.2 ps
-   PASS flat timing FF: setup 254.1 ps, hold 5.1 ps, chain setup 661.5 ps, chain hold 72.8 ps, insertion 185.3 ps, skew 39.2 ps, neighbour skew 15.9 ps
+   PASS flat timing SS: setup 25.5 ps, hold 17.6 ps, chain setup 459.5 ps, chain hold 179.8 ps, insertion 307.4 ps, skew 49.3 ps, neighbour skew 17.1 ps
+   PASS flat timing FF: setup 254.1 ps, hold 5.1 ps, chain setup 661.5 ps, chain hold 72.8 ps, insertion 185.3 ps, skew 39.2 ps, neighbour skew 13.7 ps
    PASS cell mix: tile SLVT 0.0%, hold 0.98%, utilization 60.5%; top SLVT 3.6%, hold 1.71%
    PASS tile array: widest channel 2.040 um, longest chain wire 2.064 um
    PASS xprop: 415 cycles, no unknown control output
@@ -192,8 +192,9 @@ Release 1.1 against release 2.0
 
 Release 1.1's flat figures were measured again with the same
 ``checks/flat_timing.tcl`` (``make check-flat
-CHECK_TOP=build/signoff/westbury_1_1``), which now also gives the clock
-arrival at each tile and the hold of ``attr_ready`` to
+CHECK_TOP=build/signoff/westbury_1_1``), which now also gives the mean
+clock arrival at each tile's registers, its difference between
+neighbouring tiles, and the hold of ``attr_ready`` to
 ``u_output.attr_valid``. Port reach is release 1.0's (w9), which the ECO
 of release 1.1 left as it was.
 
@@ -243,8 +244,8 @@ of release 1.1 left as it was.
      - 187.0, 34.6 ps
      - 185.3, 39.2 ps
    * - neighbour skew between tiles, SS and FF
-     - 16.5, 13.5 ps
-     - 20.2, 15.9 ps
+     - 14.9, 12.3 ps
+     - 17.1, 13.7 ps
    * - chain hold at FF, worst of 896
      - +73.9 ps
      - +72.8 ps
