@@ -18,9 +18,13 @@ checkout, signs both off with the release bars
 (``signoff/westbury_tile.toml``, ``signoff/westbury_2_0.toml``), proves
 the routed netlists against the RTL (``make equiv-final``), runs the
 project's checks on the compact top (``make checks-2.0``) and collects
-its views with a manifest (``make views-2.0-manifest``). Run c8's whole
-sign-off of the compact top gave SIGNOFF PASS (30 checks,
-``runs/compact_2_0.rst``).
+its views with a manifest (``make views-2.0-manifest``). The release run
+(r4, ``runs/release.rst``) is ``make signoff THREADS=8`` on a fresh clone
+of commit ``621f460``. It gave SIGNOFF PASS with the release bars for
+``westbury_tile`` (28 checks) and ``westbury_2_0`` (31 checks, record 16
+of 16), proved both routed netlists, passed every project check and
+collected the views, in 55 min 49 s. Its layout is run c8's
+(``runs/compact_2_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +41,7 @@ sign-off of the compact top gave SIGNOFF PASS (30 checks,
      - ``runs/compact_2_0.rst``, ``runs/release.rst``
 
 The figures of release 2.0 that differ from release 1.1's are those of
-the top (runs e3 and c8, the same as r3 and r4):
+the top (runs e3 and c8, whose figures r3 and r4 repeat):
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +132,8 @@ Release 1.1 stays buildable with ``make signoff-1.1`` and release 1.0
 with ``make signoff-1.0``. Their flows are the ones of r3 and r2: the
 top's steps now follow settings of the level instead of its name, and
 the tile and release 1.0's top rebuilt to the same DEF, netlist, LEF and
-Liberty with those scripts, as did release 1.1's top.
+Liberty with those scripts, and release 1.1's top to the same DEF and
+netlist.
 
 Release 1.1
 -----------

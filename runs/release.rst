@@ -1,8 +1,8 @@
-Release runs (r1 to r3)
+Release runs (r1 to r4)
 =======================
 
-Runs r1 and r2 are release 1.0's, and r3 is release 1.1's (see the
-section at the end).
+Runs r1 and r2 are release 1.0's, r3 is release 1.1's and r4 is release
+2.0's (see the sections at the end).
 
 The release run is ``make signoff THREADS=8`` on a fresh clone with an
 empty ``build/`` (a link to a new folder under ``/var/cache``) and the
@@ -258,3 +258,55 @@ its own configuration at commit ``2271514``.
 Not run: as in r2, TT is left out of the hand-off timing check, and
 sign-off's DRC deck ran on 157 of the revised top's 782 windows, as its
 sampling draws them.
+
+Release 2.0 (r4, commit ``621f460``)
+------------------------------------
+
+``make signoff THREADS=8`` on a fresh clone of ``621f460``, with an
+empty ``build/`` and the locked limits beside the clone, built the tile
+(128 s of flow) and the compact top (170 s), signed off both with the
+release bars, proved both routed netlists, ran ``make checks-2.0`` and
+collected the views, in 55 min 49 s. CI ran beside it on 4 threads for
+its first 18 minutes::
+
+   SIGNOFF PASS westbury_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury_2_0: 31 passed; not applicable: antenna, rebuilt, faults
+   [equiv] westbury_tile: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 14 s, peak 531 MB
+   [equiv] westbury_2_0: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 18 s, peak 541 MB
+   PASS flat timing SS: setup 25.5 ps, hold 17.6 ps, chain setup 459.5 ps, chain hold 179.8 ps, insertion 307.4 ps, skew 49.3 ps, neighbour skew 17.1 ps
+   PASS flat timing FF: setup 254.1 ps, hold 5.1 ps, chain setup 661.5 ps, chain hold 72.8 ps, insertion 185.3 ps, skew 39.2 ps, neighbour skew 13.7 ps
+   PASS cell mix: tile SLVT 0.0%, hold 0.98%, utilization 60.5%; top SLVT 3.6%, hold 1.71%
+   PASS tile array: widest channel 2.040 um, longest chain wire 2.064 um
+   PASS xprop: 415 cycles, no unknown control output
+   PASS scan shift westbury_tile: 2 chains, 98 bits
+   PASS scan shift westbury: 21 chains, 3664 bits
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.473 ps
+
+The record check compared the compact top with run c8's row of
+``runs/signoff.csv`` (16 of 16 figures), and its final DEF is c8's, byte
+for byte, so the figures of ``compact_2_0.rst`` stand. Every view of the
+tile equals release 1.0's of r2 (date stamps aside), and every view of
+the top differs from release 1.1's of r3, as the new outline makes it::
+
+   views of build/views_westbury_2_0/westbury_tile against runs/manifests/release_1_0_westbury_tile.tsv, without date stamps
+     westbury_tile.gds            same
+     westbury_tile.lef            same
+     westbury_tile_slow.lib       same
+     westbury_tile.v              same
+   views of build/views_westbury_2_0/westbury against runs/manifests/release_1_1_westbury.tsv, without date stamps
+     westbury.gds                 changed
+     westbury.lef                 changed
+     westbury.pins                changed
+
+(four of the tile's twelve lines and three of the top's are shown).
+
+CI on a fresh clone of ``621f460`` with an empty ``HOME`` and 4 threads
+passed 7 of 7 steps in 18 min 21 s, beside this run. Each sign-off run
+of step 3 passed ``lock`` against the locked limits and bench beside the
+clone.
+
+An earlier start of this run on ``81872cd`` was stopped during the tile's
+sign-off, because ``checks/flat_timing.tcl`` of that commit failed its
+bad case for a timing-library error (STA-0132) and not for its hold
+miss; ``621f460`` mends that.

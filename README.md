@@ -21,8 +21,14 @@ release 1.0's tile on a compact top of 431.62 x 160.11 um (69,107 um2,
 goal 70,000), with the same pins in the same order on the same edges.
 The two output SRAMs face each other, the channels are 2 um, the strip
 49 um and the gap 3 um (`doc/plan.rst`, section Release 2.0 floorplan).
-Run c8 gave SIGNOFF PASS for `westbury_2_0` with its whole sign-off
-(30 checks, `runs/compact_2_0.rst`), on the flow of commit `61eeb20`.
+`make signoff` on a fresh clone of commit `621f460` (release run r4,
+`runs/release.rst`) built the tile and the compact top, gave SIGNOFF
+PASS with the release bars for `westbury_tile` (28 checks) and
+`westbury_2_0` (31 checks, outline goal and pin order included), proved
+both routed netlists, passed every project check and collected the
+views, in 55 min 49 s on 8 threads. Its layout and figures are those of
+runs t8 and c8 (`runs/compact_2_0.rst`), which the tables give. Later
+commits add documents and records only.
 
 Closed in release 2.0:
 
@@ -95,7 +101,7 @@ parentheses.
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
 | scan shift through every chain | | pass | 21 chains, pass | `check-scan` |
 | power at TT on the workload | | 10.31 mW | 136.6 mW (137.2, estimate) | sign-off `power` |
-| CI time | about 20 minutes | | 21 min 49 s, 7 of 7 steps, on a fresh clone of `2383317` with the CI of `02db403`, 4 threads, beside a sign-off on 8 | `.ci/run` |
+| CI time | about 20 minutes | | 18 min 21 s, 7 of 7 steps, on a fresh clone of `621f460`, 4 threads, beside the release run | `.ci/run` |
 
 Building and testing
 --------------------
