@@ -128,6 +128,11 @@ Open in release 2.0, beside release 1.1's points:
 - Release 1.1's source checks left CI, since release 2.0 reads the same
   sources. Release 1.0's top keeps its own.
 
+To rebuild release 2.0, clone the repository, link ``build`` to an empty
+folder outside it, and run ``make signoff THREADS=8``, as under
+`Rebuilding`_ for release 1.0. The views are then in
+``build/views_westbury_2_0/``.
+
 Release 1.1 stays buildable with ``make signoff-1.1`` and release 1.0
 with ``make signoff-1.0``. Their flows are the ones of r3 and r2: the
 top's steps now follow settings of the level instead of its name, and
