@@ -1,8 +1,8 @@
-Release runs (r1 to r4)
+Release runs (r1 to r5)
 =======================
 
-Runs r1 and r2 are release 1.0's, r3 is release 1.1's and r4 is release
-2.0's (see the sections at the end).
+Runs r1 and r2 are release 1.0's, r3 is release 1.1's, and r4 and r5
+are release 2.0's (see the sections at the end).
 
 The release run is ``make signoff THREADS=8`` on a fresh clone with an
 empty ``build/`` (a link to a new folder under ``/var/cache``) and the
@@ -310,3 +310,31 @@ An earlier start of this run on ``81872cd`` was stopped during the tile's
 sign-off, because ``checks/flat_timing.tcl`` of that commit failed its
 bad case for a timing-library error (STA-0132) and not for its hold
 miss; ``621f460`` mends that.
+
+Release 2.0 again (r5, commit ``69aaf3b``)
+------------------------------------------
+
+r5 repeats r4 on a new machine session, on a fresh clone of ``69aaf3b``
+(r4's sources with records and documents added), with an empty
+``build/`` and the locked limits beside the clone: ``make signoff
+THREADS=8`` took 54 min 28 s, with release 1.1's and release 1.0's
+builds (below) running beside it on 4 threads::
+
+   SIGNOFF PASS westbury_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury_2_0: 31 passed; not applicable: antenna, rebuilt, faults
+   figures: bench_pixels_per_kclock=500 synth_cells=12700 die_area_um2=69107 core_area_um2=23395 cell_area_um2=3057.4 wire_length_um=1.8678e+05 power_mw=136.57 period_ns=0.888 setup_slack_ns=0.039377 hold_slack_ns=0.007808 timed_endpoints=30858 exceptions=5 excepted_endpoints=11204 max_delays_ns=5.888
+   [equiv] westbury_tile: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 15 s, peak 551 MB
+   [equiv] westbury_2_0: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 22 s, peak 638 MB
+   PASS flat timing SS: setup 25.5 ps, hold 17.6 ps, chain setup 459.5 ps, chain hold 179.8 ps, insertion 307.4 ps, skew 49.3 ps, neighbour skew 17.1 ps
+   PASS flat timing FF: setup 254.1 ps, hold 5.1 ps, chain setup 661.5 ps, chain hold 72.8 ps, insertion 185.3 ps, skew 39.2 ps, neighbour skew 13.7 ps
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.473 ps
+
+The cell mix, tile array, four-state and scan-shift checks gave r4's
+lines as well (not repeated here). Every figure equals r4's, and every view of the tile again equals
+release 1.0's of r2 (date stamps aside). The digests of release 2.0's
+top views from this run are now committed as
+``manifests/release_2_0_westbury.tsv``, and its die area, macros and pins
+as ``manifests/release_2_0_westbury_pins.def``, as references for a
+later release.
+

@@ -367,6 +367,16 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3057
      - ``release.rst``
+   * - r5
+     - tile and top, release 2.0
+     - release run on ``69aaf3b``, PASS
+     - +39.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 3057
+     - ``release.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run

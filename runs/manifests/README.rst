@@ -14,3 +14,6 @@ These files are generated and committed as references for later releases.
    Die area, macros and pins of release 1.1's routed top from release run r3,
    written by ``flow/pins_def.py``. Release 2.0's sign-off holds its ports and
    pin order to this file (``[frozen]`` in ``signoff/westbury_2_0.toml``).
+
+``release_2_0_westbury.tsv`` and ``release_2_0_westbury_pins.def``
+   The same two files for release 2.0's compact top, from release run r5.
