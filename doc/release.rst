@@ -138,7 +138,12 @@ with ``make signoff-1.0``. Their flows are the ones of r3 and r2: the
 top's steps now follow settings of the level instead of its name, and
 the tile and release 1.0's top rebuilt to the same DEF, netlist, LEF and
 Liberty with those scripts, and release 1.1's top to the same DEF and
-netlist.
+netlist. Beside release run r5, ``make signoff-1.1`` (r6) and then ``make
+signoff-1.0`` (r7) on a fresh clone of ``69aaf3b`` gave SIGNOFF PASS for
+``westbury_1_1`` (31 checks) and ``westbury`` (30 checks) with their
+recorded figures, proved their routed netlists and passed the project's
+checks, and every hand-off view of both came out equal to that of its
+release run, r3 or r2, date stamps aside (``runs/release.rst``).
 
 Release 1.1
 -----------

@@ -1,8 +1,9 @@
-Release runs (r1 to r5)
+Release runs (r1 to r7)
 =======================
 
 Runs r1 and r2 are release 1.0's, r3 is release 1.1's, and r4 and r5
-are release 2.0's (see the sections at the end).
+are release 2.0's (see the sections at the end). Runs r6 and r7 rebuild
+releases 1.1 and 1.0 from release 2.0's sources.
 
 The release run is ``make signoff THREADS=8`` on a fresh clone with an
 empty ``build/`` (a link to a new folder under ``/var/cache``) and the
@@ -337,4 +338,41 @@ top views from this run are now committed as
 ``manifests/release_2_0_westbury.tsv``, and its die area, macros and pins
 as ``manifests/release_2_0_westbury_pins.def``, as references for a
 later release.
+
+CI on a fresh clone of ``adbb1f0`` (r5's sources with this record) with
+an empty ``HOME`` and 4 threads passed 7 of 7 steps in 17 min 45 s, after
+r5 and beside the builds below. Each sign-off run of step 3 passed
+``lock`` against the locked limits and bench beside the clone.
+
+Releases 1.1 and 1.0 on the same sources (r6, r7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a second fresh clone of ``69aaf3b``, with its own empty ``build/`` and
+the locked limits beside it, ``make signoff-1.1 THREADS=4`` (r6, 102 min 34 s,
+tile included) and then ``make signoff-1.0 THREADS=4`` (r7, 97 min 15 s,
+on the same tile) ran beside r5::
+
+   SIGNOFF PASS westbury_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+   [equiv] westbury_1_1: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 18 s, peak 380 MB
+   PASS flat timing SS: setup 25.6 ps, hold 9.6 ps, chain setup 466.7 ps, chain hold 182.8 ps, insertion 321.9 ps, skew 54.9 ps, neighbour skew 14.9 ps
+   PASS flat timing FF: setup 231.1 ps, hold 2.6 ps, chain setup 667.4 ps, chain hold 73.9 ps, insertion 187.0 ps, skew 34.6 ps, neighbour skew 12.3 ps
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.330 ps
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   [equiv] westbury: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 18 s, peak 417 MB
+   PASS flat timing SS: setup 25.6 ps, hold 8.5 ps, chain setup 466.7 ps, chain hold 182.8 ps, insertion 321.8 ps, skew 54.9 ps, neighbour skew 14.9 ps
+   PASS flat timing FF: setup 231.9 ps, hold 3.4 ps, chain setup 667.4 ps, chain hold 73.9 ps, insertion 187.0 ps, skew 34.5 ps, neighbour skew 12.3 ps
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.348 ps
+
+Release 1.1's sign-off gave setup +30.4 ps and hold +6.4 ps, and release
+1.0's +89.1 ps and +6.4 ps, their recorded figures. The twelve hand-off
+views of release 1.1's top equal ``manifests/release_1_1_westbury.tsv``
+(r3), and the twelve of release 1.0's tile and of its top equal
+``manifests/release_1_0_westbury_tile.tsv`` and
+``manifests/release_1_0_westbury.tsv`` (r2), date stamps aside
+(``eco/view_digest.py --against``). The other project checks of both
+passed as in r3 and r2.
 

@@ -377,6 +377,26 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3057
      - ``release.rst``
+   * - r6
+     - tile and top, release 1.1
+     - ``make signoff-1.1`` on ``69aaf3b``, PASS
+     - +30.4
+     - 0
+     - +6.4
+     - not reported
+     - 0
+     - 3095
+     - ``release.rst``
+   * - r7
+     - top, release 1.0
+     - ``make signoff-1.0`` on ``69aaf3b``, PASS
+     - +89.1
+     - 0
+     - +6.4
+     - not reported
+     - 0
+     - 3081
+     - ``release.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run

@@ -28,7 +28,11 @@ PASS with the release bars for `westbury_tile` (28 checks) and
 both routed netlists, passed every project check and collected the
 views, in 55 min 49 s on 8 threads. Its layout and figures are those of
 runs t8 and c8 (`runs/compact_2_0.rst`), which the tables give. Later
-commits add documents and records only.
+commits add documents and records only. Release run r5 repeated it on a
+fresh clone of `69aaf3b` with the same figures (54 min 28 s), and
+`make signoff-1.1` and `make signoff-1.0` on a fresh clone of the same
+commit signed off the earlier releases again, each view equal to its release
+run's (`runs/release.rst`, runs r5 to r7).
 
 Closed in release 2.0:
 
@@ -101,7 +105,7 @@ parentheses.
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
 | scan shift through every chain | | pass | 21 chains, pass | `check-scan` |
 | power at TT on the workload | | 10.31 mW | 136.6 mW (137.2, estimate) | sign-off `power` |
-| CI time | about 20 minutes | | 18 min 21 s, 7 of 7 steps, on a fresh clone of `621f460`, 4 threads, beside the release run | `.ci/run` |
+| CI time | about 20 minutes | | 17 min 45 s, 7 of 7 steps, on a fresh clone of `adbb1f0`, 4 threads (18 min 21 s on `621f460` beside r4) | `.ci/run` |
 
 Building and testing
 --------------------
