@@ -89,10 +89,14 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_RESULTS=$$($(1)_DIR) FLOW_THREADS=$(THREADS) SIG
 $(1)_COMMON = $$(call stamp,$$(FLOW_SCRIPTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($(1)_LEFS) \
 	$$(subst @CORNER@,slow,$$($(1)_LIBS)) $$(subst @CORNER@,fast,$$($(1)_LIBS)))
 
-$$($(1)_DIR)/synth/synth.v: $$(call stamp,$$($(1)_DESIGN) $$($(1)_FILES) $$(wildcard $$(addsuffix /*.vh,$$($(1)_INCLUDES))) tools/synth.tcl $$($(1)_SDC) $$($(1)_SYNTH_LIBS))
+$(1)_SYNTH_SDC ?= $$($(1)_SDC)
+$(1)_PLACE_SCRIPT ?= flow/place.tcl
+$(1)_CTS_SCRIPT ?= flow/cts.tcl
+$(1)_ECO_SCRIPT ?= flow/eco.tcl
+$$($(1)_DIR)/synth/synth.v: $$(call stamp,$$($(1)_DESIGN) $$($(1)_FILES) $$(wildcard $$(addsuffix /*.vh,$$($(1)_INCLUDES))) tools/synth.tcl $$($(1)_SYNTH_SDC) $$($(1)_SYNTH_LIBS))
 	@mkdir -p $$($(1)_DIR)/synth
 	$$(call run_stage,$(1),synth,SIGNOFF_MODE=func SYNTH_TOP=$$($(1)_MODULE) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$($(1)_DIR)/synth \
-	  SYNTH_LIB_DIR=$(PLATFORM)/lib/NLDM SYNTH_FILES="$$($(1)_FILES)" SYNTH_INCLUDES="$$($(1)_INCLUDES)" SYNTH_SDC=$$($(1)_SDC) \
+	  SYNTH_LIB_DIR=$(PLATFORM)/lib/NLDM SYNTH_FILES="$$($(1)_FILES)" SYNTH_INCLUDES="$$($(1)_INCLUDES)" SYNTH_SDC=$$($(1)_SYNTH_SDC) \
 	  SYNTH_MACRO_LIBS="$$($(1)_SYNTH_LIBS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" $$(SYNTHESIZE))
 
 $$($(1)_DIR)/1_floorplan.odb: $$(call stamp,$$($(1)_DIR)/synth/synth.v flow/floorplan.tcl flow/pins_$$($(1)_MODULE).tcl $$(wildcard flow/macros_$$($(1)_MODULE).tcl)) $$($(1)_COMMON)
@@ -110,11 +114,11 @@ $$($(1)_DIR)/4_global_place.odb: $$(call stamp,$$($(1)_DIR)/3_scan_swap.odb flow
 $$($(1)_DIR)/5_scan_stitch.odb: $$(call stamp,$$($(1)_DIR)/4_global_place.odb flow/scan_stitch.tcl) $$($(1)_COMMON)
 	$$(call run_stage,$(1),5_scan_stitch,$$($(1)_ENV) $$(PNR) flow/scan_stitch.tcl)
 
-$$($(1)_DIR)/6_place.odb: $$(call stamp,$$($(1)_DIR)/5_scan_stitch.odb flow/place.tcl) $$($(1)_COMMON)
-	$$(call run_stage,$(1),6_place,$$($(1)_ENV) $$(PNR) flow/place.tcl)
+$$($(1)_DIR)/6_place.odb: $$(call stamp,$$($(1)_DIR)/5_scan_stitch.odb $$($(1)_PLACE_SCRIPT)) $$($(1)_COMMON)
+	$$(call run_stage,$(1),6_place,$$($(1)_ENV) $$(PNR) $$($(1)_PLACE_SCRIPT))
 
-$$($(1)_DIR)/7_cts.odb: $$(call stamp,$$($(1)_DIR)/6_place.odb flow/cts.tcl) $$($(1)_COMMON)
-	$$(call run_stage,$(1),7_cts,$$($(1)_ENV) $$(PNR) flow/cts.tcl)
+$$($(1)_DIR)/7_cts.odb: $$(call stamp,$$($(1)_DIR)/6_place.odb $$($(1)_CTS_SCRIPT)) $$($(1)_COMMON)
+	$$(call run_stage,$(1),7_cts,$$($(1)_ENV) $$(PNR) $$($(1)_CTS_SCRIPT))
 
 $$($(1)_DIR)/8_hold.odb: $$(call stamp,$$($(1)_DIR)/7_cts.odb flow/hold.tcl) $$($(1)_COMMON)
 	$$(call run_stage,$(1),8_hold,$$($(1)_ENV) $$(PNR) flow/hold.tcl)
@@ -125,8 +129,8 @@ $$($(1)_DIR)/9_global_route.odb: $$(call stamp,$$($(1)_DIR)/8_hold.odb flow/glob
 $$($(1)_DIR)/10_route.odb: $$(call stamp,$$($(1)_DIR)/9_global_route.odb flow/route.tcl) $$($(1)_COMMON)
 	$$(call run_stage,$(1),10_route,$$($(1)_ENV) $$(PNR) flow/route.tcl)
 
-$$($(1)_DIR)/11_eco.odb: $$(call stamp,$$($(1)_DIR)/10_route.odb flow/eco.tcl) $$($(1)_COMMON)
-	$$(call run_stage,$(1),11_eco,$$($(1)_ENV) $$(PNR) flow/eco.tcl)
+$$($(1)_DIR)/11_eco.odb: $$(call stamp,$$($(1)_DIR)/10_route.odb $$($(1)_ECO_SCRIPT)) $$($(1)_COMMON)
+	$$(call run_stage,$(1),11_eco,$$($(1)_ENV) $$(PNR) $$($(1)_ECO_SCRIPT))
 
 $$($(1)_DIR)/final/final.odb: $$(call stamp,$$($(1)_DIR)/11_eco.odb flow/final.tcl) $$($(1)_COMMON)
 	@mkdir -p $$(@D)
@@ -324,6 +328,7 @@ signoff: gds-tile views-tile gds-2.0 views-2.0
 
 include checks/checks.mk
 include checks/route.mk
+include checks/path_classes.mk
 
 clean-flow:
 	rm -rf $(BUILD)/westbury_tile $(BUILD)/westbury $(HASH)
@@ -451,4 +456,5 @@ check-floorplan-2.0-bad: place-2.0
 	done < tests/cases/checks/floorplan/top_2_0_expected.txt
 	@echo "[case] the check failed as expected"
 
+include release_3_0.mk
 include ci.mk
