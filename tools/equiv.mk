@@ -5,6 +5,8 @@ EQUIV_WORK := $(EQUIV_BUILD)/westbury_tile/check
 EQUIV_STAGED := $(EQUIV_BUILD)/westbury_tile/synth
 EQUIV_CLOCKS := clk
 EQUIV_REMOVE := scan_out
+# Either tile level: release 3.0 synthesizes its tile exactly as releases 1.0 to 2.0 do
+EQUIV_TILE_LEVEL ?= westbury_tile
 EQUIV_BUDGET_S := 900
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,\
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -17,18 +19,18 @@ equiv_quoted = $(subst $(equiv_empty) $(equiv_empty),$(equiv_comma),$(foreach it
 # The checker refuses paths through links and inputs beside its job, so it runs in the
 # real folder of the job with its inputs in in/
 .PHONY: equiv-tile
-equiv-tile: $(BUILD)/westbury_tile/5_scan_stitch.odb
+equiv-tile: $(BUILD)/$(EQUIV_TILE_LEVEL)/5_scan_stitch.odb
 	@rm -rf $(EQUIV_WORK)
 	@mkdir -p $(EQUIV_WORK)/in
 
 	@echo "[equiv] synthesis with stages in $(EQUIV_BUILD)"
 	@$(MAKE) --no-print-directory BUILD=$(EQUIV_BUILD) SYNTHESIZE='$(SYNTHESIZE_STAGES)' $(EQUIV_STAGED)/synth.v
-	@cmp -s $(EQUIV_STAGED)/synth.v $(BUILD)/westbury_tile/synth/synth.v || \
-	  { echo "[equiv] the staged synthesis differs from $(BUILD)/westbury_tile/synth/synth.v"; exit 1; }
+	@cmp -s $(EQUIV_STAGED)/synth.v $(BUILD)/$(EQUIV_TILE_LEVEL)/synth/synth.v || \
+	  { echo "[equiv] the staged synthesis differs from $(BUILD)/$(EQUIV_TILE_LEVEL)/synth/synth.v"; exit 1; }
 	@cp -r $(EQUIV_STAGED)/stages $(EQUIV_WORK)/in/stages
 
-	@echo "[equiv] netlists from $(BUILD)/westbury_tile/5_scan_stitch.odb"
-	@$(westbury_tile_ENV) EQUIV_DB=$(BUILD)/westbury_tile/5_scan_stitch.odb EQUIV_OUT=$(EQUIV_WORK)/in EQUIV_REMOVE='$(EQUIV_REMOVE)*' \
+	@echo "[equiv] netlists from $(BUILD)/$(EQUIV_TILE_LEVEL)/5_scan_stitch.odb"
+	@$($(EQUIV_TILE_LEVEL)_ENV) EQUIV_DB=$(BUILD)/$(EQUIV_TILE_LEVEL)/5_scan_stitch.odb EQUIV_OUT=$(EQUIV_WORK)/in EQUIV_REMOVE='$(EQUIV_REMOVE)*' \
 	  $(PNR) tools/equiv.tcl > $(EQUIV_WORK)/netlist.log 2>&1 || { tail -20 $(EQUIV_WORK)/netlist.log; exit 1; }
 
 	@echo "[equiv] reference from the RTL"
@@ -91,11 +93,13 @@ define equiv_final_run
 	  || { tail -3 $(2)/run.log; echo "[equiv] $(1): see $(2)/run.log"; exit 1; }
 endef
 
-# equiv-final proves the current release, 2.0: the tile and the compact top against release 1.1's RTL.
-# equiv-final-1.1 proves release 1.1 (the tile, the revised top, and release 1.0's top against the revised RTL),
-# and equiv-final-1.0 proves release 1.0's two levels.
-.PHONY: equiv-final equiv-final-1.1 equiv-final-1.0 equiv-final-tile equiv-final-top equiv-final-bad equiv-2.0
-equiv-final: equiv-final-tile equiv-2.0
+# equiv-final proves the current release, 3.0: its tile and top against release 1.1's RTL. equiv-final-2.0
+# proves release 2.0 (release 1.0's tile and the compact top), equiv-final-1.1 release 1.1 (the tile, the
+# revised top, and release 1.0's top against the revised RTL), and equiv-final-1.0 release 1.0's two levels.
+.PHONY: equiv-final equiv-final-2.0 equiv-final-1.1 equiv-final-1.0 equiv-final-tile equiv-final-top equiv-final-bad \
+	equiv-2.0 equiv-tile-3.0 equiv-3.0
+equiv-final: equiv-tile-3.0 equiv-3.0
+equiv-final-2.0: equiv-final-tile equiv-2.0
 equiv-final-1.1: equiv-final-tile equiv-rev equiv-rev-start
 equiv-final-1.0: equiv-final-tile equiv-final-top
 
@@ -163,3 +167,14 @@ equiv-2.0: rev-sources
 	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury_2_0,$(BUILD)/westbury_2_0/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
 	$(call equiv_final_run,westbury_2_0,$(EQUIV_FINAL)/westbury_2_0,EQUIVALENT)
 	@echo "[equiv] release 2.0's routed top equals its RTL"
+
+# Release 3.0: the grade's tile and top against release 1.1's RTL, the tile's files from the patched copy
+equiv-tile-3.0: rev-sources
+	$(call equiv_final_inputs,westbury_tile,$(EQUIV_FINAL)/westbury_tile_3_0,$(BUILD)/westbury_tile_3_0/final/final.odb,$(addprefix $(REV_SRC)/,$(westbury_tile_FILES)),$(REV_SRC)/rtl)
+	$(call equiv_final_run,westbury_tile_3_0,$(EQUIV_FINAL)/westbury_tile_3_0,EQUIVALENT)
+	@echo "[equiv] release 3.0's routed tile equals its RTL"
+
+equiv-3.0: rev-sources
+	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury_3_0,$(BUILD)/westbury_3_0/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
+	$(call equiv_final_run,westbury_3_0,$(EQUIV_FINAL)/westbury_3_0,EQUIVALENT)
+	@echo "[equiv] release 3.0's routed top equals its RTL"
