@@ -205,7 +205,7 @@ views-top: views-tile $(addprefix $(W)/views/westbury,.lef _slow.lib _typical.li
 check-floorplan-top: views-tile $(W)/floorplan_check.txt
 view-top: $(W)/6_place.png
 
-# Hand-off views of both levels, with sign-off's extraction, so run make signoff first
+# Hand-off views of both levels, with sign-off's extraction, so run make signoff-1.0 first
 SIGNOFF ?= signoff
 HANDOFF := $(BUILD)/views
 corners := slow typical fast
@@ -215,7 +215,7 @@ STA ?= sta
 
 # Sign-off's SPEF is never built here
 $(BUILD)/signoff/%.spef:
-	@echo "no $@: run make signoff first"; exit 1
+	@echo "no $@: run make signoff-1.0 first"; exit 1
 
 # Self-contained SDC of a level and mode, from the final layout with sign-off's SS and FF extraction
 # $(1) level
@@ -245,7 +245,7 @@ handoff-collect: gds-tile views-tile gds-top views-top $(handoff_sdcs)
 	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
 	  for spef in SS TT FF; do \
 	    test -f $(BUILD)/signoff/$$level/parasitics/$$spef.spef || \
-	      { echo "no $$spef.spef for $$level under $(BUILD)/signoff: run make signoff first"; exit 1; }; \
+	      { echo "no $$spef.spef for $$level under $(BUILD)/signoff: run make signoff-1.0 first"; exit 1; }; \
 	    cp $(BUILD)/signoff/$$level/parasitics/$$spef.spef $$out/$$level.$$spef.spef; \
 	  done; \
 	  cp $(BUILD)/$$level/final/final.gds $$out/$$level.gds; \
@@ -316,12 +316,12 @@ signoff-1.1: gds-tile views-tile gds-top views-top rev-gds rev-views
 
 # Release 2.0: build the tile and the compact top, sign off both with the release bars, prove the routed
 # netlists, run the project's own checks on the compact top, then collect and check its hand-off views
-.PHONY: signoff
-signoff: gds-tile views-tile gds-2.0 views-2.0
+.PHONY: signoff-2.0
+signoff-2.0: gds-tile views-tile gds-2.0 views-2.0
 	@status=0; \
 	$(SIGNOFF) run signoff/westbury_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/westbury_2_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory equiv-final-2.0 || status=1; \
 	$(MAKE) --no-print-directory checks-2.0 || status=1; \
 	$(MAKE) --no-print-directory views-2.0-manifest || status=1; \
 	exit $$status

@@ -15,6 +15,7 @@ westbury_tile_3_0_LIBS :=
 westbury_tile_3_0_GDS :=
 westbury_tile_3_0_PLACE_SCRIPT := flow/place_3_0.tcl
 westbury_tile_3_0_ECO_SCRIPT := flow/eco_3_0.tcl
+westbury_tile_3_0_CTS_SCRIPT := flow/cts_3_0.tcl
 
 $(eval $(call level_rules,westbury_tile_3_0))
 
@@ -88,3 +89,127 @@ final-3.0: synth-3.0 $(H)/final/final.odb
 gds-3.0: gds-tile-3.0 synth-3.0 $(H)/final/final.gds
 views-3.0: synth-3.0 $(addprefix $(H)/views/westbury,.lef _slow.lib _typical.lib _fast.lib)
 check-floorplan-3.0: synth-3.0 $(H)/floorplan_check.txt
+check-floorplan-tile-3.0: $(G)/floorplan_check.txt
+
+# The floorplan check must reject a bad copy of release 3.0's placed top, which has release 2.0's outline
+.PHONY: check-floorplan-tile-3.0 check-floorplan-3.0-bad
+check-floorplan-3.0-bad: place-3.0
+	@mkdir -p $(BUILD)/checks_westbury_3_0
+	python3 checks/floorplan_bad_top.py $(H)/6_place.def --out $(BUILD)/checks_westbury_3_0/floorplan_bad.def
+	@if $(westbury_3_0_ENV) CHECK_DEF=$(BUILD)/checks_westbury_3_0/floorplan_bad.def $(PNR) checks/floorplan_check.tcl \
+	    > $(BUILD)/checks_westbury_3_0/floorplan_bad.log 2>&1; then \
+	  echo "[case] the check passed a bad layout"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/checks_westbury_3_0/floorplan_bad.log
+	@while read -r line; do \
+	  grep -qxF -- "$$line" $(BUILD)/checks_westbury_3_0/floorplan_bad.log || { echo "[case] missing: $$line"; exit 1; }; \
+	done < tests/cases/checks/floorplan/top_2_0_expected.txt
+	@echo "[case] the check failed as expected"
+
+# Hand-off constraints of each level, from its final layout and its own sign-off
+# $(1) level, $(2) module
+define grade_handoff_rules
+$$($(1)_DIR)/views/$(2).%.sdc: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/handoff_sdc.tcl $$($(1)_SDC) /opt/signoff/sdc.tcl \
+	$(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef \
+	$$(foreach mode,$(handoff_modes),$(BUILD)/signoff/$(1)/timing/$$(mode)/SS/effective.sdc $(BUILD)/signoff/$(1)/timing/$$(mode)/FF/effective.sdc)) \
+	$$($(1)_COMMON)
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(1),handoff_sdc_$$*,$$($(1)_ENV) SIGNOFF_MODE=$$* FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/@CORNER@.spef \
+	  FLOW_SIGNOFF_SDC=$(BUILD)/signoff/$(1)/timing/$$*/@CORNER@/effective.sdc FLOW_HANDOFF_SDC=$$@ $$(PNR) flow/handoff_sdc.tcl)
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$($(1)_DIR)/logs/handoff_sdc_$$*.log; then \
+	  rm -f $$@; echo "[$(1)] $$($(1)_SDC) names objects that the layout lacks"; exit 1; fi
+endef
+
+$(eval $(call grade_handoff_rules,westbury_tile_3_0,westbury_tile))
+$(eval $(call grade_handoff_rules,westbury_3_0,westbury))
+
+G_HANDOFF := $(BUILD)/views_westbury_3_0
+g_handoff_sdcs := $(foreach mode,$(handoff_modes),$(G)/views/westbury_tile.$(mode).sdc $(H)/views/westbury.$(mode).sdc)
+
+.PHONY: views-3.0-collect views-3.0-timing views-3.0-manifest checks-3.0 picture-3.0 signoff
+views-3.0-collect: gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0 $(g_handoff_sdcs)
+	@for pair in westbury_tile:$(G):$(BUILD)/signoff/westbury_tile_3_0 westbury:$(H):$(BUILD)/signoff/westbury_3_0; do \
+	  IFS=: read -r level dir signed <<< "$$pair"; \
+	  out=$(G_HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  for spef in SS TT FF; do \
+	    test -f $$signed/parasitics/$$spef.spef || { echo "no $$spef.spef in $$signed: run its sign-off first"; exit 1; }; \
+	    cp $$signed/parasitics/$$spef.spef $$out/$$level.$$spef.spef; \
+	  done; \
+	  cp $$dir/final/final.gds $$out/$$level.gds; \
+	  cp $$dir/final/final.v $$out/$$level.v; \
+	  cp $$dir/views/$$level.lef $$dir/views/$$level.pins $$out/; \
+	  for corner in $(corners); do cp $$dir/views/$${level}_$$corner.lib $$out/; done; \
+	  for mode in $(handoff_modes); do cp $$dir/views/$$level.$$mode.sdc $$out/; done; \
+	  echo "[$$level] views of release 3.0 in $$out"; \
+	done
+
+views-3.0-timing: views-3.0-collect
+	python3 checks/handoff_timing.py --views $(G_HANDOFF) --signoff $(BUILD)/signoff --name westbury_tile=westbury_tile_3_0 \
+	  --name westbury=westbury_3_0 --logs $(BUILD)/handoff_timing_westbury_3_0 --sta "$(STA)" --jobs $(THREADS)
+
+# Manifest of the views against release 2.0's: the footprint and pins stay, and every other view is new
+views-3.0-manifest: views-3.0-timing views-tile views-2.0
+	python3 flow/manifest.py $(G_HANDOFF)/westbury_tile $(G_HANDOFF)/westbury
+	python3 eco/view_digest.py $(G_HANDOFF)/westbury_tile --against runs/manifests/release_1_0_westbury_tile.tsv \
+	  | tee $(G_HANDOFF)/westbury_tile.against_2_0.txt
+	python3 eco/view_digest.py $(G_HANDOFF)/westbury --against runs/manifests/release_2_0_westbury.tsv \
+	  | tee $(G_HANDOFF)/westbury.against_2_0.txt
+	python3 eco/lef_footprint.py $(G_HANDOFF)/westbury_tile/westbury_tile.lef --against $(T)/views/westbury_tile.lef
+	python3 eco/lef_footprint.py $(G_HANDOFF)/westbury/westbury.lef --against $(C)/views/westbury.lef
+	@for level in westbury_tile westbury; do \
+	  grep -qE "^ *$$level\.pins +same$$" $(G_HANDOFF)/$$level.against_2_0.txt || \
+	    { echo "[release 3.0] $$level.pins differs from release 2.0's"; exit 1; }; \
+	  for view in $$level.v $$level.gds $${level}_slow.lib $${level}_fast.lib $$level.SS.spef $$level.func.sdc; do \
+	    grep -qE "^ *$$view +changed" $(G_HANDOFF)/$$level.against_2_0.txt || \
+	      { echo "[release 3.0] $$view is release 2.0's"; exit 1; }; \
+	  done; \
+	done
+	@echo "[release 3.0] footprints and pins as release 2.0's, netlists, GDS, Liberty, SPEF and SDC new"
+
+# The project's checks on release 3.0, flat timing at 800 ps
+checks-3.0: rev-sources
+	FLAT_SDC=$(westbury_3_0_SDC) $(MAKE) --no-print-directory checks CHECK_TOP=$(BUILD)/signoff/westbury_3_0 \
+	  CHECK_TILE=$(BUILD)/signoff/westbury_tile_3_0 TOP_DEF=$(H)/final/final.def TILE_DEF=$(G)/final/final.def \
+	  TILE_LEF=$(G)/views/westbury_tile.lef RTL_FILES="$(REV_FILES)" CHECK_BUILD=$(BUILD)/checks_westbury_3_0
+
+# Timing by path class of both levels at 800 ps, from their sign-off runs
+.PHONY: report-classes-3.0
+report-classes-3.0:
+	$(MAKE) --no-print-directory report-classes LEVEL=tile OUT=$(BUILD)/signoff/westbury_tile_3_0 \
+	  SDC=$(westbury_tile_3_0_SDC) NAME=3.0/westbury_tile
+	$(MAKE) --no-print-directory report-classes LEVEL=top OUT=$(BUILD)/signoff/westbury_3_0 SDC=$(westbury_3_0_SDC) \
+	  TILE_LIBS=$(G)/views NAME=3.0/westbury
+
+# Picture of the routed top of release 3.0, committed under doc/images
+picture-3.0: doc/images/westbury_3_0.png
+
+doc/images/westbury_3_0.png: $(H)/final/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,westbury_3_0,picture,PICTURE_LEFS="$(westbury_3_0_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  PICTURE_RESOLUTION=0.45 $(DRAW) flow/picture.tcl)
+
+# Release 3.0: build release 2.0's routed tile and top, which the grade's outlines and pins are held to, then the
+# grade's tile and top; sign off both with the release bars, prove the routed netlists, run the project's checks
+# at 800 ps, then collect and check the hand-off views
+signoff: gds-tile final-2.0 design-3.0 gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0
+	@status=0; \
+	$(SIGNOFF) run signoff/westbury_tile_3_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/westbury_3_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory checks-3.0 || status=1; \
+	$(MAKE) --no-print-directory views-3.0-manifest || status=1; \
+	exit $$status
+
+# Leakage of each level's own cells at TT and SS, release 2.0's and release 3.0's, from their sign-off runs
+LEAKAGE_RUNS := westbury_tile:westbury_tile westbury_2_0:westbury westbury_tile_3_0:westbury_tile westbury_3_0:westbury
+
+.PHONY: report-leakage-3.0
+report-leakage-3.0:
+	@mkdir -p $(BUILD)/leakage
+	@for run in $(LEAKAGE_RUNS); do \
+	  IFS=: read -r name module <<< "$$run"; \
+	  for corner in TT SS; do \
+	    LEAKAGE_OUT=$(BUILD)/signoff/$$name LEAKAGE_MODULE=$$module LEAKAGE_CORNER=$$corner $(PNR) checks/leakage.tcl \
+	      > $(BUILD)/leakage/$$name.$$corner.log 2>&1 || { tail -3 $(BUILD)/leakage/$$name.$$corner.log; exit 1; }; \
+	    echo "$$name $$corner: $$(grep -h '^cells ' $(BUILD)/leakage/$$name.$$corner.log), $$(grep -h '^PASS' $(BUILD)/leakage/$$name.$$corner.log)"; \
+	  done; \
+	done

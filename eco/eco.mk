@@ -146,7 +146,7 @@ rev-checks: rev-sources
 # The tile comparison must fail when one digest of release 1.0 differs
 .PHONY: rev-views-bad
 rev-views-bad:
-	@test -d $(REV_HANDOFF)/westbury_tile || { echo "no $(REV_HANDOFF)/westbury_tile: run make signoff first"; exit 1; }
+	@test -d $(REV_HANDOFF)/westbury_tile || { echo "no $(REV_HANDOFF)/westbury_tile: run make signoff-1.1 first"; exit 1; }
 	@mkdir -p $(BUILD)/checks_$(REV)
 	@awk -F'\t' 'NR == 2 { $$2 = (substr($$2, 1, 1) == "f" ? "0" : "f") substr($$2, 2) } { print $$1 "\t" $$2 }' runs/manifests/release_1_0_westbury_tile.tsv \
 	  > $(BUILD)/checks_$(REV)/tile_digests_bad.tsv

@@ -8,7 +8,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # Pick, for each clock and corner, the register nearest the mean clock arrival, as a session with that corner
 # alone picks it when the SDC asks for the mean arrival
 set references [dict create]
-foreach clock [get_name [all_clocks]] {
+foreach clock [lmap each_clock [all_clocks] { get_name $each_clock }] {
     set found [::clock_arrival::sinks $clock]
     foreach each $hold_corners {
         set scene [lindex $timing_modes 0]_$each

@@ -97,6 +97,7 @@ puts [format "repaired: setup %.2f ps, hold %.2f ps" $setup [sta::worst_slack -m
 # are. The flavours share footprints and pins, so the wires stay.
 if {[info exists recovery_slack]} {
     set floor [expr {min($setup, $recovery_floor)}]
+    set hold_floor [expr {min([sta::worst_slack -min], $eco_hold_margin)}]
     set candidates {}
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
@@ -111,7 +112,8 @@ if {[info exists recovery_slack]} {
     set candidates [lsort -real -decreasing -index 1 $candidates]
     puts "leakage recovery: [llength $candidates] SLVT cells keep $recovery_slack ps or more"
 
-    # Swap them in groups, and take a group back if the worst setup slack falls under the floor
+    # Swap them in groups, and take a group back if the worst setup slack falls under the floor, or hold under the
+    # margin, which a slower register's hold time can do
     set swapped 0
     set size 256
     set index 0
@@ -121,7 +123,7 @@ if {[info exists recovery_slack]} {
             lassign $item name slack lvt
             replace_cell $name $lvt
         }
-        if {[sta::worst_slack -max] >= $floor} {
+        if {[sta::worst_slack -max] >= $floor && [sta::worst_slack -min] >= $hold_floor} {
             incr swapped [llength $group]
             incr index [llength $group]
             continue

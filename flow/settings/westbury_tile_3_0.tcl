@@ -10,6 +10,12 @@ set vt_list {RVT LVT SLVT}
 # Threshold swaps go first, then sizing and the rest of the repair.
 set setup_repair_steps {vt_swap full}
 
+# Clock tree
+# The five stage clock gates of each FMA hang on one tree net, so that a stage's launch and capture clocks
+# share the trunk above it.
+set shared_trunk_gates {u_divide.u_fma.gate*u_icg u_attribute.two_pipes.u_first.gate*u_icg
+                        u_attribute.two_pipes.u_second.gate*u_icg}
+
 # Timing ECO
 # After closure, SLVT cells whose every path keeps this much setup slack at SS go back to LVT.
 set recovery_slack 40
