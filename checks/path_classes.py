@@ -6,7 +6,7 @@ import csv
 import sys
 from pathlib import Path
 
-COLUMNS = ["class", "check", "slack_ps", "failing", "worst_start", "worst_end"]
+COLUMNS = ["class", "check", "slack_ps", "failing", "worst_start", "worst_end", "crpr_ps"]
 
 
 def fail(message):

@@ -44,6 +44,18 @@ proc measure {side options} {
     }
     if {$worst eq ""} { return {} }
 
+    # Read the clock reconvergence pessimism that the worst path gets back
+    set ends {}
+    foreach name [list $start $end] {
+        lappend ends [expr {[get_pins -quiet $name] ne "" ? [get_pins $name] : [get_ports $name]}]
+    }
+    with_output_to_variable text {
+        report_checks -path_delay $side -from [lindex $ends 0] -to [lindex $ends 1] -format full_clock_expanded -digits 4
+    }
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> crpr]} {
+        set crpr -
+    }
+
     # Count each failing end once, whichever path group it falls in
     set failing {}
     if {$worst < 0} {
@@ -55,7 +67,7 @@ proc measure {side options} {
             if {[get_property $path slack] < 0} { dict set failing [get_full_name [get_property $path endpoint]] 1 }
         }
     }
-    list $worst [dict size $failing] $start $end
+    list $worst [dict size $failing] $start $end $crpr
 }
 
 proc check {} {
@@ -219,17 +231,17 @@ proc check {} {
 
     # Time each class
     set channel [open $report w]
-    puts $channel [join {class check slack_ps failing worst_start worst_end} \t]
-    set format "%-26s %-5s %10s %8s  %s -> %s"
-    puts [format $format class check slack failing start end]
+    puts $channel [join {class check slack_ps failing worst_start worst_end crpr_ps} \t]
+    set format "%-26s %-5s %10s %8s  %s -> %s  crpr %s"
+    puts [format $format class check slack failing start end crpr]
     set timed 0
     foreach {name options} $classes {
         set result [measure $side $options]
         if {![llength $result]} {
-            set row [list $name $label "no path" - - -]
+            set row [list $name $label "no path" - - - -]
         } else {
-            lassign $result slack count start end
-            set row [list $name $label [format %.1f $slack] $count $start $end]
+            lassign $result slack count start end crpr
+            set row [list $name $label [format %.1f $slack] $count $start $end $crpr]
             incr timed
         }
         puts $channel [join $row \t]

@@ -18,46 +18,41 @@ if {[info exists early_clock_masters]} {
     }
 }
 
+# Gather the stage clock gates of each pipeline at their centre before the tree is built, so that the builder
+# hangs them on one leaf and the launch and capture clocks of a stage part only behind it
+proc pipeline_gates {block pattern} {
+    set gates [lsort [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]]
+    if {[llength $gates] < 2} { error "fewer than two clock gates match $pattern" }
+    return $gates
+}
+
+if {[info exists shared_trunk_gates]} {
+    foreach pattern $shared_trunk_gates {
+        set gates [pipeline_gates $block $pattern]
+        set sum_x 0
+        set sum_y 0
+        foreach gate $gates {
+            lassign [$gate getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $gates]}]
+        set centre_y [expr {$sum_y / [llength $gates]}]
+        foreach gate $gates { $gate setLocation $centre_x $centre_y }
+    }
+    detailed_placement
+}
+
 # Build the tree, skew bounded so that the builder spends none of it on timing
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 detailed_placement
 
-# Hang the stage clock gates of each pipeline on one tree net, the one nearest their centre, so that the launch
-# and capture clocks of a stage part only behind it and pessimism removal takes back the derate above it
+# Report the tree net that feeds each pipeline's gates
 if {[info exists shared_trunk_gates]} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    report_clock_skew
     foreach pattern $shared_trunk_gates {
-        set gates [lsort [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]]
-        if {[llength $gates] < 2} { error "fewer than two clock gates match $pattern" }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach gate $gates {
-            lassign [[$gate findITerm CLK] getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set centre_x [expr {$sum_x / [llength $gates]}]
-        set centre_y [expr {$sum_y / [llength $gates]}]
-        set best {}
-        foreach gate $gates {
-            set net [[$gate findITerm CLK] getNet]
-            lassign [[$net getFirstOutput] getAvgXY] found x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {![llength $best] || $distance < [lindex $best 1]} { set best [list $net $distance] }
-        }
-        set shared [lindex $best 0]
-        foreach gate $gates {
-            set pin [$gate findITerm CLK]
-            if {[$pin getNet] eq $shared} continue
-            $pin disconnect
-            $pin connect $shared
-        }
-        puts "[llength $gates] clock gates of $pattern on [$shared getName]"
+        set nets [lsort -unique [lmap gate [pipeline_gates $block $pattern] { [[$gate findITerm CLK] getNet] getName }]]
+        puts "clock gates of $pattern on [llength $nets] tree nets: $nets"
     }
-    repair_clock_tree -rounds 2
-    detailed_placement
 }
 
 # Hang each SRAM, through a buffer of its own, on the tree above the leaves of the registers that drive it and
