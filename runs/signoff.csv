@@ -41,6 +41,20 @@ westbury_2_0,setup_slack_ns,0.039377
 westbury_2_0,synth_cells,12700
 westbury_2_0,timed_endpoints,30858
 westbury_2_0,wire_length_um,186782
+westbury_3_0,bench_pixels_per_kclock,500
+westbury_3_0,cell_area_um2,3097.49
+westbury_3_0,core_area_um2,23394.8
+westbury_3_0,die_area_um2,69107
+westbury_3_0,excepted_endpoints,11204
+westbury_3_0,exceptions,5
+westbury_3_0,hold_slack_ns,0.007129
+westbury_3_0,max_delays_ns,5.8
+westbury_3_0,period_ns,0.8
+westbury_3_0,power_mw,152.116
+westbury_3_0,setup_slack_ns,0.029623
+westbury_3_0,synth_cells,12725
+westbury_3_0,timed_endpoints,30858
+westbury_3_0,wire_length_um,190510
 westbury_tile,bench_pixels_per_kclock,500
 westbury_tile,cell_area_um2,3021.24
 westbury_tile,core_area_um2,5044.1
@@ -54,3 +68,16 @@ westbury_tile,setup_slack_ns,0.025782
 westbury_tile,synth_cells,19776
 westbury_tile,timed_endpoints,16163
 westbury_tile,wire_length_um,88988.5
+westbury_tile_3_0,bench_pixels_per_kclock,500
+westbury_tile_3_0,cell_area_um2,3027.14
+westbury_tile_3_0,core_area_um2,5044.1
+westbury_tile_3_0,die_area_um2,5125.74
+westbury_tile_3_0,excepted_endpoints,0
+westbury_tile_3_0,exceptions,1
+westbury_tile_3_0,hold_slack_ns,0.008149
+westbury_tile_3_0,period_ns,0.8
+westbury_tile_3_0,power_mw,11.736
+westbury_tile_3_0,setup_slack_ns,0.01177
+westbury_tile_3_0,synth_cells,19776
+westbury_tile_3_0,timed_endpoints,16163
+westbury_tile_3_0,wire_length_um,89166.5
