@@ -105,16 +105,21 @@ check-floorplan-3.0-bad: place-3.0
 	done < tests/cases/checks/floorplan/top_2_0_expected.txt
 	@echo "[case] the check failed as expected"
 
-# Hand-off constraints of each level, from its final layout and its own sign-off
+# Hand-off constraints of each level, mode and corner, from its final layout and its own sign-off
+# Sign-off counts each corner's port budgets from the register nearest that corner's mean clock arrival, and at
+# release 3.0's top no single register stays within 1 ps of both SS and FF references, so each corner gets a file.
 # $(1) level, $(2) module
+handoff_corners := SS TT FF
+
 define grade_handoff_rules
 $$($(1)_DIR)/views/$(2).%.sdc: $$(call stamp,$$($(1)_DIR)/final/final.odb flow/handoff_sdc.tcl $$($(1)_SDC) /opt/signoff/sdc.tcl \
-	$(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef \
-	$$(foreach mode,$(handoff_modes),$(BUILD)/signoff/$(1)/timing/$$(mode)/SS/effective.sdc $(BUILD)/signoff/$(1)/timing/$$(mode)/FF/effective.sdc)) \
+	$$(foreach corner,$(handoff_corners),$(BUILD)/signoff/$(1)/parasitics/$$(corner).spef) \
+	$$(foreach mode,$(handoff_modes),$$(foreach corner,$(handoff_corners),$(BUILD)/signoff/$(1)/timing/$$(mode)/$$(corner)/effective.sdc))) \
 	$$($(1)_COMMON)
 	@mkdir -p $$(@D)
-	$$(call run_stage,$(1),handoff_sdc_$$*,$$($(1)_ENV) SIGNOFF_MODE=$$* FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/@CORNER@.spef \
-	  FLOW_SIGNOFF_SDC=$(BUILD)/signoff/$(1)/timing/$$*/@CORNER@/effective.sdc FLOW_HANDOFF_SDC=$$@ $$(PNR) flow/handoff_sdc.tcl)
+	$$(call run_stage,$(1),handoff_sdc_$$*,$$($(1)_ENV) SIGNOFF_MODE=$$(basename $$*) FLOW_HANDOFF_CORNERS=$$(subst .,,$$(suffix $$*)) \
+	  FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/@CORNER@.spef \
+	  FLOW_SIGNOFF_SDC=$(BUILD)/signoff/$(1)/timing/$$(basename $$*)/@CORNER@/effective.sdc FLOW_HANDOFF_SDC=$$@ $$(PNR) flow/handoff_sdc.tcl)
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$($(1)_DIR)/logs/handoff_sdc_$$*.log; then \
 	  rm -f $$@; echo "[$(1)] $$($(1)_SDC) names objects that the layout lacks"; exit 1; fi
 endef
@@ -123,7 +128,8 @@ $(eval $(call grade_handoff_rules,westbury_tile_3_0,westbury_tile))
 $(eval $(call grade_handoff_rules,westbury_3_0,westbury))
 
 G_HANDOFF := $(BUILD)/views_westbury_3_0
-g_handoff_sdcs := $(foreach mode,$(handoff_modes),$(G)/views/westbury_tile.$(mode).sdc $(H)/views/westbury.$(mode).sdc)
+g_handoff_sdcs := $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+	$(G)/views/westbury_tile.$(mode).$(corner).sdc $(H)/views/westbury.$(mode).$(corner).sdc))
 
 .PHONY: views-3.0-collect views-3.0-timing views-3.0-manifest checks-3.0 picture-3.0 signoff
 views-3.0-collect: gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0 $(g_handoff_sdcs)
@@ -138,7 +144,9 @@ views-3.0-collect: gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0 $(g_handoff_sdc
 	  cp $$dir/final/final.v $$out/$$level.v; \
 	  cp $$dir/views/$$level.lef $$dir/views/$$level.pins $$out/; \
 	  for corner in $(corners); do cp $$dir/views/$${level}_$$corner.lib $$out/; done; \
-	  for mode in $(handoff_modes); do cp $$dir/views/$$level.$$mode.sdc $$out/; done; \
+	  for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
+	    cp $$dir/views/$$level.$$mode.$$corner.sdc $$out/; \
+	  done; done; \
 	  echo "[$$level] views of release 3.0 in $$out"; \
 	done
 
@@ -158,10 +166,12 @@ views-3.0-manifest: views-3.0-timing views-tile views-2.0
 	@for level in westbury_tile westbury; do \
 	  grep -qE "^ *$$level\.pins +same$$" $(G_HANDOFF)/$$level.against_2_0.txt || \
 	    { echo "[release 3.0] $$level.pins differs from release 2.0's"; exit 1; }; \
-	  for view in $$level.v $$level.gds $${level}_slow.lib $${level}_fast.lib $$level.SS.spef $$level.func.sdc; do \
+	  for view in $$level.v $$level.gds $${level}_slow.lib $${level}_fast.lib $$level.SS.spef; do \
 	    grep -qE "^ *$$view +changed" $(G_HANDOFF)/$$level.against_2_0.txt || \
 	      { echo "[release 3.0] $$view is release 2.0's"; exit 1; }; \
 	  done; \
+	  grep -qE "^ *$$level\.func\.SS\.sdc +new$$" $(G_HANDOFF)/$$level.against_2_0.txt || \
+	    { echo "[release 3.0] no new hand-off SDC of $$level"; exit 1; }; \
 	done
 	@echo "[release 3.0] footprints and pins as release 2.0's, netlists, GDS, Liberty, SPEF and SDC new"
 
@@ -199,17 +209,21 @@ signoff: gds-tile final-2.0 design-3.0 gds-tile-3.0 views-tile-3.0 gds-3.0 views
 	$(MAKE) --no-print-directory views-3.0-manifest || status=1; \
 	exit $$status
 
-# Leakage of each level's own cells at TT and SS, release 2.0's and release 3.0's, from their sign-off runs
-LEAKAGE_RUNS := westbury_tile:westbury_tile westbury_2_0:westbury westbury_tile_3_0:westbury_tile westbury_3_0:westbury
+# Leakage of each level's own cells at TT and SS, release 2.0's and release 3.0's, from their sign-off runs, the
+# tiles read at the top as their views
+LEAKAGE_RUNS := westbury_tile:westbury_tile: westbury_2_0:westbury:$(T)/views westbury_tile_3_0:westbury_tile: \
+	westbury_3_0:westbury:$(G)/views
 
 .PHONY: report-leakage-3.0
 report-leakage-3.0:
 	@mkdir -p $(BUILD)/leakage
 	@for run in $(LEAKAGE_RUNS); do \
-	  IFS=: read -r name module <<< "$$run"; \
+	  IFS=: read -r name module tile <<< "$$run"; \
 	  for corner in TT SS; do \
-	    LEAKAGE_OUT=$(BUILD)/signoff/$$name LEAKAGE_MODULE=$$module LEAKAGE_CORNER=$$corner $(PNR) checks/leakage.tcl \
-	      > $(BUILD)/leakage/$$name.$$corner.log 2>&1 || { tail -3 $(BUILD)/leakage/$$name.$$corner.log; exit 1; }; \
+	    view=$$(case $$corner in TT) echo typical;; SS) echo slow;; esac); \
+	    LEAKAGE_OUT=$(BUILD)/signoff/$$name LEAKAGE_MODULE=$$module LEAKAGE_CORNER=$$corner \
+	      LEAKAGE_TILE_LEF=$${tile:+$$tile/westbury_tile.lef} LEAKAGE_TILE_LIB=$${tile:+$$tile/westbury_tile_$$view.lib} \
+	      $(PNR) checks/leakage.tcl > $(BUILD)/leakage/$$name.$$corner.log 2>&1 || { tail -3 $(BUILD)/leakage/$$name.$$corner.log; exit 1; }; \
 	    echo "$$name $$corner: $$(grep -h '^cells ' $(BUILD)/leakage/$$name.$$corner.log), $$(grep -h '^PASS' $(BUILD)/leakage/$$name.$$corner.log)"; \
 	  done; \
 	done

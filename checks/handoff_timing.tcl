@@ -13,7 +13,9 @@ set view [dict get {SS slow TT typical FF fast} $corner]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set netlist $views/$level/$level.v
 set spef $views/$level/$level.$corner.spef
-set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/$level/$level.$mode.sdc"}]
+set sdc $views/$level/$level.$mode.sdc
+if {[file exists $views/$level/$level.$mode.$corner.sdc]} { set sdc $views/$level/$level.$mode.$corner.sdc }
+if {[info exists ::env(HANDOFF_SDC)]} { set sdc $::env(HANDOFF_SDC) }
 
 # List the cell libraries of the corner, then the macros
 set libraries {}

@@ -4,7 +4,8 @@ source [file dirname [info script]]/common.tcl
 
 set mode $::env(SIGNOFF_MODE)
 set handoff $::env(FLOW_HANDOFF_SDC)
-set corners {SS FF}
+# One file serves SS and FF unless the level asks for a file for each corner
+set corners [expr {[info exists ::env(FLOW_HANDOFF_CORNERS)] ? $::env(FLOW_HANDOFF_CORNERS) : {SS FF}}]
 
 # Open the final block at both corners with sign-off's extraction
 set ::clock_tree_built 1
@@ -138,7 +139,7 @@ foreach line $lines {
 
 # Write the file with its units, and time it on-chip-variation as sign-off does
 set channel [open $handoff w]
-puts $channel "# $level hand-off constraints, mode $mode"
+puts $channel "# $level hand-off constraints, mode $mode[expr {[llength $corners] == 1 ? ", corner $corners" : ""}]"
 puts $channel "# Times are in ps and capacitances in fF. Reference pins name registers of the final netlist."
 puts $channel "set_units -time ps -capacitance fF"
 puts $channel "set_operating_conditions -analysis_type on_chip_variation"
