@@ -202,3 +202,117 @@ outline was built. Runs c1 to c8 are recorded in
      - None needed.
      - ``make checks-2.0`` on c8: +9.2 ps (release 1.1: +2.6 ps); the
        worst flat FF hold is +5.1 ps on ``quad_slot[0]``
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0 (``doc/plan.rst``, section Release 3.0 budgets)
+was reviewed against the requirements, release 2.0's documents and
+release 2.0's layouts timed at 800 ps, for budgets and limits that fail
+at 800 ps and at mode changes. Runs g1 to g4 and h1 to h3 are recorded
+in ``runs/grade_3_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - D1
+     - The tile keeps release 2.0's outline at 60% utilization (3,021 um2
+       of cells in 5,044 um2). One point is about 50 um2 and the hold
+       cells alone take 29.5 um2, so a synthesis against 800 ps, which
+       grows a netlist by more than that, breaks the utilization target.
+     - serious
+     - Threshold swaps first, sizing with area given back by the leakage
+       recovery, synthesis against 800 ps only if its placed netlist is
+       no larger, hold cells counted against the same budget.
+     - g3: synthesis against 800 ps placed at 3,039 um2 against 3,003,
+       not kept; g4's sign-off cell area 3,027.1 um2 (release 2.0: 3,021.2); ``make checks-3.0``
+       cell mix tile utilization 60.7%, hold cells 0.93% of the area, SLVT 5.8%
+   * - D2
+     - The tile's ``chain_in`` budget is 532.8 ps in nanoseconds, so at
+       800 ps the tile keeps 267 ps and its chain input paths, padded for
+       hold at FF, miss by 47 ps.
+     - serious
+     - The tile's budgets are shares of the period, ``chain_in`` 50%
+       outside, derived from the flat chain paths (``doc/plan.rst``,
+       section Tile port budgets at 800 ps).
+     - g4's sign-off: chain inputs +83.1 ps setup and
+       +10.5 ps hold; ``make checks-3.0``: flat chain setup
+       +381.6 ps at SS and hold at FF +78.4 ps (896 paths)
+   * - D3
+     - The worst tile path's launch clock is 27 ps late against its
+       capture clock, but the branches part at the ``clk`` port, so
+       about 13 ps is OCV derate, and no neighbouring FMA stage has slack
+       to lend. At least 48 ps must come from threshold voltage and
+       sizing in FMA stages 1 to 3.
+     - minor
+     - SLVT swaps first on the failing cones, and each FMA's stage clock
+       gates gathered before the tree is built so that launch and capture
+       share trunk; no useful skew.
+     - ``make report-classes-3.0``: every FMA stage meets 800 ps (worst
+       +15.5 ps, divide FMA stage 4), pessimism removal 5.1 to 14.9 ps on g4's worst stage
+       paths against 0 to 12.8 ps in release 2.0; SLVT by unit in
+       ``runs/grade_3_0.rst``
+   * - D4
+     - The top's one failure at 800 ps is ``rst_n`` to
+       ``u_output.attr_valid`` (-13.1 ps), which carries 140 ps of hold
+       cells put there by release 2.0's FF-only ECO.
+     - minor
+     - Hold repair at SS and FF together with setup, each corner's port
+       budgets counted from sign-off's reference, so that no padding
+       goes on a shared input such as ``rst_n``.
+     - h3's sign-off: ``rst_n`` to ``u_output.attr_valid`` +140.1 ps setup at
+       800 ps (release 2.0: -13.1 ps), hold at FF +67.9 ps (+136.5 ps),
+       no hold cell between ``rst_n`` and its first branch (release 2.0:
+       one); setup +29.6 ps, hold +7.1 ps, SIGNOFF PASS
+   * - D5
+     - "An integrator exchanges only the timing views and the SDC" is
+       false: the netlist, GDS and SPEF change too, and the hand-off
+       SDC's budget reference register can move.
+     - minor
+     - The plan and the integration notes say which views change; only
+       the footprint and pins stay.
+     - ``make views-3.0-manifest``: LEF size and 302 tile and 577 top pins equal to
+       release 2.0's, pin lists the same file; netlist, GDS, Liberty and
+       SPEF of both levels changed, and the SDC new, one file for each
+       mode and corner (``doc/integration.rst``, section Release 3.0)
+   * - D6
+     - Suspected: a changed tile clock tree moves the chip-wide mean
+       arrival from which flat timing counts the port budgets.
+     - not shown
+     - None needed.
+     - h3's sign-off: the top's mean arrival at SS moved from 289.9
+       to 298.1 ps and the tile's from 132.2 to 142.1 ps; ``make
+       checks-3.0``, which counts the flat budgets from the chip-wide
+       mean, gives flat FF hold +3.9 ps (release 2.0: +5.1 ps)
+   * - D7
+     - Suspected: the tile's port-budget reference sits behind an FMA
+       clock gate, so reshaping the gated leaves moves every tile budget.
+     - minor
+     - None in the design: the budgets follow the register that sign-off
+       picks at each corner, and the hand-off SDC names it.
+     - shown in release 2.0: sign-off's tile reference at SS was
+       ``u_divide.u_fma.s1_partials[111]``, behind the divide FMA's
+       stage 1 gate. In g4 it is ``u_groups.b2_entry[3]`` at SS and
+       ``u_divide.centre_y[1]`` at FF, both ungated, and the tile's
+       budgets pass at sign-off
+   * - D8
+     - Suspected: the top's worst hold at FF (tile result to deskew lane,
+       +7.8 ps) depends on the new tile's fast clock-to-result.
+     - not shown
+     - None needed.
+     - ``make report-classes-3.0``: tile results to the deskew
+       lanes +7.1 ps at FF (release 2.0: +7.8 ps), timed with the tile's
+       fast view; not broken out of flat timing, whose worst FF hold is
+       +3.9 ps elsewhere
+   * - D9
+     - Suspected: the register port synchronizers' settling time at
+       1.25 GHz is not evaluated.
+     - open
+     - Stated in the integration notes as not measured.
+     - none run; ``doc/integration.rst``, section Release 3.0

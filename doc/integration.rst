@@ -1,13 +1,13 @@
 Westbury-BCI integration notes
 ==============================
 
-``westbury`` is a hard block of 431.622 x 160.110 um (release 2.0) on ASAP7 that
+``westbury`` is a hard block of 431.622 x 160.110 um (releases 2.0 and 3.0) on ASAP7 that
 interpolates perspective-correct FP32 attributes for eight pixels at a
 time. Eight identical ``westbury_tile`` macros stand in one row along its
 north edge, above a strip that holds the quad queue, six 256x32
 coefficient SRAMs, the feeder, the result deskew, two 64x256 output SRAMs
 and the register port. The core clock ``clk`` runs at 888 ps (1.125 GHz at
-SS, 0.63 V, 100 C), and the register port runs on a separate clock,
+SS, 0.63 V, 100 C), 800 ps in release 3.0, and the register port runs on a separate clock,
 ``cfg_clk``.
 The ports and the protocol are specified in ``doc/interface.rst``.
 
@@ -19,7 +19,79 @@ e3, which is w9 after a functional ECO of the register port (see
 `Release 1.1`_). Release 2.0 is release 1.1's function on a smaller top,
 run c8 (see `Release 2.0`_). Every figure below names the run that made
 it, and figures of the top are release 1.0's unless those sections change
-them.
+them. Release 3.0 is release 2.0 at 800 ps (see `Release 3.0`_).
+
+Release 3.0
+-----------
+
+Release 3.0 is a 1.25 GHz grade of release 2.0. Its tile (run g4) and
+top (run h3) keep release 2.0's outlines, 431.622 x 160.110 um and 50.76
+x 100.98 um, and every pin in its place, layer and order, so the block
+is a drop-in for release 2.0's footprint. ``clk`` is 800 ps in ``func``
+at SS, and everything else is release 2.0's: ``cfg_clk`` and ``shift``
+at 5 ns, the port budgets as shares of the period, the function, the
+register map, the protocol and the resets. At 0.5 pixel per clock the
+block delivers 625 million pixels a second instead of 562.5 million.
+
+What you change from release 2.0:
+
+- Every view but the footprint. ``make signoff`` collects the views in
+  ``build/views_westbury_3_0/westbury/`` and
+  ``build/views_westbury_3_0/westbury_tile/``. The LEF's size and pins
+  and the pin list equal release 2.0's (``eco/lef_footprint.py``), and
+  the netlist, GDS, Liberty and SPEF of both levels are new.
+- The hand-off SDC. Sign-off counts each corner's port budgets from the
+  register nearest that corner's mean clock arrival, and at the top no
+  single register lies within 1 ps of both the SS and the FF reference
+  (1.1 ps at best, which put the FF setup 1.09 ps off sign-off's).
+  Release 3.0 therefore gives one SDC for each mode and corner,
+  ``LEVEL.MODE.CORNER.sdc`` (``func`` and ``shift``; SS, TT and FF),
+  each naming its corner's reference register, in place of release
+  2.0's ``LEVEL.MODE.sdc``. Use the file of the corner you time. Timed
+  alone with the netlist, SPEF and Liberty of the views, each file gives
+  sign-off's worst setup and hold at SS and FF to 0.000 ps; TT was not
+  compared.
+- The clock period of ``clk`` in your own constraints, and the pixel
+  rate.
+
+.. list-table:: Figures of release 3.0 (runs g4 and h3)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 3.0
+   * - setup and hold slack at sign-off, tile
+     - +25.8, +8.4 ps at 888 ps
+     - +11.8, +8.1 ps at 800 ps
+   * - setup and hold slack at sign-off, top
+     - +39.4, +7.8 ps at 888 ps
+     - +29.6, +7.1 ps at 800 ps
+   * - clock insertion across the hierarchy, SS and FF
+     - 307.4, 185.3 ps
+     - 318.3, 187.6 ps
+   * - clock skew across the hierarchy, SS and FF
+     - 49.3, 39.2 ps
+     - 37.6, 28.5 ps
+   * - difference of the mean ``clk`` arrival at the registers of
+       neighbouring tiles, SS and FF
+     - 17.1, 13.7 ps
+     - 3.1, 3.0 ps
+   * - static IR drop, worst rail
+     - 0.923%
+     - 0.994%
+   * - power at TT on the workload
+     - 136.6 mW
+     - 152.1 mW
+   * - SLVT share of the tile's cells, and of the top's own
+     - 0.0%, 3.6%
+     - 5.8%, 4.5%
+
+The register port's synchronizers now have 800 ps of ``clk`` instead of
+888 ps to settle between their two flops. That settling time was not
+measured for either release, and ASAP7 gives no metastability data.
+The handshake itself does not change, so the access latencies in
+`Resets`_ and ``doc/interface.rst`` hold in ``clk`` and ``cfg_clk``
+cycles.
 
 Release 2.0
 -----------

@@ -578,6 +578,242 @@ which gives 8 pixels every 16 clocks, 500 per thousand clocks. Groups are
 in flight for about D + C + 35 clocks from issue to drain, about 90 at
 C = 13, so ``OUT_GROUPS`` of 8 and 128 credits keep the feeder busy.
 
+Release 3.0 budgets
+-------------------
+
+Release 3.0 is a 1.25 GHz grade of release 2.0: the same function
+(release 1.1's sources), the same tile and top outlines and the same
+pins in the same places, closed at 800 ps at SS. Its levels are
+``westbury_tile_3_0`` (module ``westbury_tile``, eight instances) and
+``westbury_3_0`` (module ``westbury``). Everything else in the
+requirements holds as for release 2.0. At 0.5 pixel per clock the block
+delivers 625 million pixels a second instead of 562.5 million.
+
+Logic per stage at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the same uncertainty, flop setup, clock-to-output and OCV as at
+888 ps, a stage's logic must fit (800 - 27 - 30) / 1.05 - 50, about
+658 ps, against 740 ps. A register-to-register path loses the whole
+88 ps, and a port path only its inside share of it. The RTL does not
+change, because a pipeline stage would move the divide engine's slot
+table and the chain latency.
+
+Release 2.0 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives release 2.0's routed tile and top timed at 800 ps before
+any change, with release 2.0's own port budgets, by path class, and the
+lever chosen for each class. The figures come from ``make
+report-classes-gap`` on the layouts and extraction of release run r5
+(the router's timer, one corner a session, setup at SS and hold at FF;
+sign-off's own timer reads within 0.7 ps of it). Failing ends are in
+parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - setup at 888 ps
+     - setup at 800 ps
+     - hold at FF
+     - lever
+   * - divide FMA stage 1 (``issue_e`` to ``s1_partials``)
+     - +25.1
+     - -62.9 (91)
+     - +8.5
+     - SLVT on the failing cone, then sizing
+   * - divide FMA stages 2, 3, 4, 5
+     - +64.8, +36.3, +85.7, +98.2
+     - -23.2, -51.7, -2.3, +10.2
+     - +9.8 or more
+     - SLVT and sizing; shared trunk for the stage clock gates
+   * - first attribute FMA stages 1 to 5
+     - +35.2, +56.3, +27.0, +89.6, +130.6
+     - -52.8, -31.7, -61.0, +1.6, +42.6
+     - +9.1 or more
+     - as the divide FMA
+   * - second attribute FMA stages 1 to 5
+     - +28.6, +57.5, +31.3, +86.5, +203.4
+     - -59.4, -30.5, -56.7, -1.5, +115.4
+     - +9.1 or more
+     - as the divide FMA
+   * - ``west_data`` to the first attribute FMA's ``s1_partials``
+     - +42.2
+     - -45.8 (54)
+     - +51.7
+     - SLVT and sizing
+   * - ``chain_in`` to the west registers, 532.8 ps outside
+     - +40.5
+     - -47.5 (128)
+     - +12.6
+     - input budget derived again as 50% of the period (below)
+   * - ``chain_out``
+     - +58.6
+     - +36.6
+     - +19.3
+     - none
+   * - ``tile_index``, 50% outside
+     - +25.5
+     - -18.5 (43)
+     - +26.0
+     - SLVT and sizing; tied off at the top
+   * - tile ``result_*``, 70% outside
+     - +70.8
+     - +44.4
+     - +31.0
+     - none
+   * - tile ``rst_n``
+     - +275.8
+     - +231.8
+     - +15.8
+     - none
+   * - top ``rst_n`` to ``u_output.attr_valid``, 40% outside
+     - +39.7
+     - -13.1 (1)
+     - +136.5
+     - hold repair at SS and FF together, no padding on ``rst_n``
+   * - top ``quad_valid`` to the queue count, 40% outside
+     - +65.5
+     - +12.7
+     - +43.4
+     - repair with the rest of the top
+   * - top ``setup_*``, ``attr_*`` inputs
+     - +91.6, +116.0
+     - +43.2, +72.0
+     - +8.9, +12.0
+     - none
+   * - top internal, worst (``u_regs.groups``)
+     - +113.9
+     - +25.9
+     - +18.0
+     - none
+   * - top to and from the SRAMs
+     - +271.4, +417.9
+     - +183.4, +329.9
+     - +12.0, +168.8
+     - none (typical views only)
+   * - tile results to the deskew lanes, at the top
+     - +504.5
+     - +416.5
+     - +7.8
+     - none; watched at FF
+
+The tile's worst path takes about 775 ps from its launch clock pin to D.
+Its launch clock arrives 27 ps after the capture clock, but the two
+branches part near the ``clk`` port, so about 13 ps of that is OCV
+derate and only about 14 ps is skew that a better tree can remove.
+Useful skew has no lender, because the neighbouring FMA stages fail as
+well. At least 48 ps must therefore come from threshold voltage and
+sizing in stages 1 to 3 of all three FMAs.
+
+Levers
+~~~~~~
+
+The levers are used in this order:
+
+1. SLVT on the failing cones only. RVT, LVT and SLVT cells share their
+   footprints, so a swap costs no area. At SS, SLVT is about 16% faster
+   than LVT, and at TT it leaks about ten times as much. The placement
+   step runs a threshold-swap pass before any other repair
+   (``flow/place_3_0.tcl``), and SLVT stays under the 28% limit of the
+   cell count.
+2. The clock. The five stage clock gates of each FMA are gathered at
+   their centre before the tree is built (``flow/cts_3_0.tcl``), so that
+   the tree builder hangs them on neighbouring leaves. The launch and
+   capture clocks of a stage then share the trunk down to those leaves,
+   and the pessimism removal takes back the derate on it. No useful skew
+   is spent, on the chain registers or elsewhere, because their hold at
+   FF sets the neighbour skew budget.
+3. Sizing and buffering of what still misses, with area given back by
+   the leakage recovery after closure.
+4. Synthesis against 800 ps, only if its placed netlist is no larger
+   than release 2.0's. It is not: placed, it took 3,039 um2 and 21,132
+   cells against 3,003 um2 and 20,802 from the 888 ps netlist, so the
+   tile keeps release 2.0's netlist.
+
+After closure the timing ECO (``flow/eco_3_0.tcl``) returns to LVT every
+SLVT cell whose paths keep 40 ps of setup slack at SS, in groups, and
+takes a group back if the worst setup slack would fall under 10 ps or
+the worst hold slack under its margin. Clock cells stay as they are.
+
+Tile port budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tile budget is a share of the period in ``func``. Release 2.0
+gave ``chain_in`` 532.8 ps in nanoseconds (60% of 888 ps), which at
+800 ps would leave the tile 267 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 2.0
+     - release 3.0
+     - reason
+   * - ``chain_in_*``
+     - 532.8 ps outside, -40 ps minimum
+     - 50% outside (400 ps), -5% minimum (-40 ps)
+     - The launching tile takes about 121 ps from its clock to
+       ``chain_out`` and the channel is 2 um. A transfer has 733 ps after
+       uncertainty and 40 ps of neighbour skew, and the two tiles' inside
+       shares (25% and 50%) take 600 ps of it. The flat chain setup of
+       release 2.0 was +459.5 ps.
+   * - ``chain_out_*``
+     - 75% outside
+     - 75% outside (200 ps inside)
+     - about 121 ps used
+   * - ``result_*``
+     - 70% outside
+     - 70% outside (240 ps inside)
+     - the strip's capture at about 60 um keeps 560 ps
+   * - ``tile_index*``, ``rst_n``
+     - 50% outside
+     - 50% outside
+     - ``tile_index`` is tied to a constant at every instance, and
+       ``rst_n`` crosses up to 450 um from the strip
+
+In ``shift`` the chain inputs keep 60% of the 5 ns period. The tile's
+constraints are ``constraints/westbury_tile_3_0.sdc`` and the top's
+``constraints/westbury_3_0.sdc``.
+
+Tile area
+~~~~~~~~~
+
+The tile keeps its outline and 60% utilization. Its core is 50.22 x
+100.44 um, 5,044 um2, so one point of utilization is about 50 um2.
+Release 2.0's routed tile holds 3,054 um2 of cells (60.5%), of which 332
+hold cells take 28.8 um2. Area can therefore grow only where it is given
+back, so threshold swaps come first, sizing is followed by the leakage
+recovery, and the hold cells count against the same budget.
+
+Clock shares
+~~~~~~~~~~~~
+
+The tile's share of the flat limits stays 250 ps of insertion and 40 ps
+of skew, as in `Clock insertion and skew`_.
+
+Top
+~~~
+
+Release 2.0's ECO repaired hold at FF alone, in ``shift``, and spent
+74 ps of SS setup. It put about 140 ps of hold cells on ``rst_n`` ahead
+of ``u_output.attr_valid``, the one top path that fails at 800 ps.
+Release 3.0's ECO repairs setup at SS and hold at SS and FF in one
+session. Each corner's port budgets count from the register that
+sign-off picks with that corner alone (``flow/budget_reference.tcl``
+writes them from the routed layout), so that the repair sees the
+budgets as sign-off does. Padding then goes on the fast path's own
+branch, because the shared input path of ``rst_n`` carries setup paths
+that the same session times.
+
+Faster cells shorten the short paths at both levels, so the hold cells
+at FF are watched against the 8% limit. Flat timing counts the port
+budgets from the chip-wide mean clock arrival, which the tiles' trees
+dominate, so the new tile tree moves every flat port budget. Power rises
+about 11% with the clock. The register port's synchronizers have 800 ps
+instead of 888 ps to settle, which is not measured.
+
 Size
 ----
 

@@ -397,6 +397,76 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3081
      - ``release.rst``
+   * - g1
+     - tile, release 3.0
+     - sign-off timing
+     - +11.7
+     - 0
+     - +8.1
+     - 1
+     - 0
+     - not recorded
+     - ``grade_3_0.rst``
+   * - g2
+     - tile, release 3.0
+     - whole sign-off, PASS
+     - +14.8
+     - 0
+     - +8.1
+     - 1
+     - 0
+     - 3024
+     - ``grade_3_0.rst``
+   * - g3
+     - tile, release 3.0
+     - placement
+     - +32.3 (router)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3039 (placed)
+     - ``grade_3_0.rst``
+   * - g4
+     - tile, release 3.0
+     - whole sign-off, PASS
+     - +11.8
+     - 0
+     - +8.1
+     - 1
+     - 0
+     - 3027
+     - ``grade_3_0.rst``
+   * - h1
+     - top, release 3.0
+     - sign-off timing
+     - +38.4
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - not recorded
+     - ``grade_3_0.rst``
+   * - h2
+     - top, release 3.0
+     - sign-off timing
+     - +15.1
+     - 0
+     - +6.7
+     - not recorded
+     - 0
+     - not recorded
+     - ``grade_3_0.rst``
+   * - h3
+     - top, release 3.0
+     - whole sign-off, PASS
+     - +29.6
+     - 0
+     - +7.1
+     - 1
+     - 0
+     - 3097
+     - ``grade_3_0.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run
@@ -407,6 +477,11 @@ passed, gate-level runs and mutants included.
 Runs c1 to c8 build release 2.0's compact top on release 1.1's netlist
 (``compact_2_0.rst``). Runs c2 to c4 held registers in placement regions
 and stopped at global routing with the overflow given.
+
+Runs g1 to g4 and h1 to h3 build release 3.0's tile and top at 800 ps
+on commits ``c99d986`` to ``d71e709`` (``grade_3_0.rst``). Run g3 was
+judged at placement only. The WNS of every other run is sign-off's at
+800 ps, from a run with ``--only timing,frozen`` or a whole one.
 
 Runs e1 to e3 are release 1.1's functional ECO on r2's top
 (``eco_1_1.rst``). The ECO routes only the touched nets incrementally
