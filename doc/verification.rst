@@ -424,7 +424,8 @@ and it is covered by:
 - sign-off of ``signoff/westbury_2_0.toml`` on run c8, whose bench,
   gate-level, coverage and mutant runs use the compact top's netlist
   (SIGNOFF PASS, 30 checks, ``runs/compact_2_0.rst``);
-- ``make equiv-2.0``, part of ``equiv-final``: the compact top's routed
+- ``make equiv-2.0``, part of ``equiv-final-2.0`` (``equiv-final``
+  until release 3.0): the compact top's routed
   netlist against the patched RTL, with the same settings as the top's
   proof above (EQUIVALENT, 0 open points on c8);
 - ``make checks-2.0``: flat timing with all eight tiles at SS and FF,
@@ -434,3 +435,29 @@ and it is covered by:
 
 Mutant survivors are release 1.1's (top 11, 26 and 105), since the RTL
 and bench are the same.
+
+Release 3.0
+-----------
+
+Release 3.0 runs release 1.1's RTL, model and locked bench at 800 ps.
+Its design descriptions (``make design-3.0``) give ``clk`` 0.8 ns, so
+sign-off's bench, gate-level and mutant runs use that period. The new
+layouts are covered by:
+
+- sign-off of ``signoff/westbury_tile_3_0.toml`` on run g4 and
+  ``signoff/westbury_3_0.toml`` on run h3 (SIGNOFF PASS, 28 and 30
+  checks, ``runs/grade_3_0.rst``), each with ``[frozen]`` holding the
+  outline and pins to release 2.0's routed layout;
+- ``make equiv-final``: release 3.0's routed tile against the tile
+  files of the patched copy (EQUIVALENT, 207 RTL compare points, 0 open)
+  and its routed top against the patched RTL with the tiles and SRAMs as
+  boxes (EQUIVALENT, 2,426 RTL compare points, 0 open);
+- ``make checks-3.0``: flat timing with all eight tiles at 800 ps at SS
+  and FF, with every chain path, cell mix, tile array, four-state
+  simulation and scan shift through the 21 chains;
+- ``make equiv-tile EQUIV_TILE_LEVEL=westbury_tile_3_0``, the stitched
+  tile of release 3.0 against the RTL, and the floorplan checks of both
+  levels with the top's bad copy, in CI.
+
+Mutant survivors are release 1.1's (top 11, 26 and 105), and the tile's
+1 and 30, since the RTL and bench are the same.
