@@ -715,7 +715,7 @@ The levers are used in this order:
 1. SLVT on the failing cones only. RVT, LVT and SLVT cells share their
    footprints, so a swap costs no area. At SS, SLVT is about 16% faster
    than LVT, and at TT it leaks about ten times as much. The placement
-   step runs a threshold-swap pass before any other repair
+   step runs a threshold-swap pass before any other setup repair
    (``flow/place_3_0.tcl``), and SLVT stays under the 28% limit of the
    cell count.
 2. The clock. The five stage clock gates of each FMA are gathered at

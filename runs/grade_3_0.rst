@@ -88,6 +88,13 @@ FMA's gates on three or four neighbouring leaves, so part of the trunk
 is shared. Against release 2.0, whose FMA stage paths got back 0 to
 12.8 ps, g4's get back 5.1 to 14.9 ps.
 
+The placement stage is the same in every run but g3. The timing-driven
+global placement, which may resize cells, already left 11.3% of the
+cells SLVT, and after the slew and load repair the worst slack was
+-13.7 ps. The threshold-swap pass brought it to -1.7 ps with 9.7% SLVT,
+and the full repair to +32.2 ps with 13.4% SLVT and 8 um2 more cell
+area (3,003 um2 placed).
+
 The tile's worst path at sign-off is ``tile_index`` into
 ``u_divide.centre_y`` at +11.8 ps, with its 50% input budget. At the top
 ``tile_index`` is tied to a constant. The ECO of g4 found 14.2 ps of
