@@ -782,10 +782,13 @@ Tile area
 
 The tile keeps its outline and 60% utilization. Its core is 50.22 x
 100.44 um, 5,044 um2, so one point of utilization is about 50 um2.
-Release 2.0's routed tile holds 3,054 um2 of cells (60.5%), of which 332
-hold cells take 28.8 um2. Area can therefore grow only where it is given
-back, so threshold swaps come first, sizing is followed by the leakage
-recovery, and the hold cells count against the same budget.
+Release 2.0's routed tile holds 3,021.2 um2 of cells and 32.6 um2 of
+taps (1,118 cells), 3,053.8 um2 or 60.5% of the core, and its 344 hold
+cells take 29.5 um2 of the cell area. Area can therefore grow only where
+it is given back, so threshold swaps come first, sizing is followed by
+the leakage recovery, and the hold cells count against the same budget.
+Release 3.0's tile (run g4) holds 3,027.1 um2 of cells with the same
+taps, 60.7%, and 328 hold cells of 28.2 um2.
 
 Clock shares
 ~~~~~~~~~~~~
