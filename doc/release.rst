@@ -1,6 +1,164 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is a 1.25 GHz grade of release 2.0: the same function
+(release 1.1's sources), the same tile and top outlines and the same
+pins in the same places, closed at 800 ps at SS (0.63 V, 100 C). At 0.5
+pixel per clock the block delivers 625 million pixels a second instead
+of 562.5 million. Every other target of the requirements holds as for
+release 2.0. The tile keeps release 2.0's netlist and is laid out again
+at 800 ps with SLVT on its failing cones, each FMA's stage clock gates
+gathered before the clock tree, and the leakage of cells with ample
+slack given back. The top is laid out again on the new tile, with hold
+repaired at SS and FF together (``doc/plan.rst``, section Release 3.0
+budgets; ``runs/grade_3_0.rst``).
+
+``make signoff`` builds release 2.0's routed tile and top, which hold
+release 3.0's outlines and pins, then release 3.0's two levels. It signs
+both off with the release bars (``signoff/westbury_tile_3_0.toml``,
+``signoff/westbury_3_0.toml``), proves the routed netlists against
+release 1.1's RTL (``make equiv-final``), runs the project's checks at
+800 ps (``make checks-3.0``) and collects the views with a manifest
+against release 2.0's (``make views-3.0-manifest``). The release run (r8,
+``runs/release.rst``) is ``make signoff THREADS=4`` on a fresh clone of
+commit ``f743633``. It gave SIGNOFF PASS with the release bars for
+``westbury_tile_3_0`` (29 checks, record 15 of 15) and ``westbury_3_0``
+(31 checks, record 16 of 16), proved both routed netlists, passed every
+project check and the footprint comparison, and collected the views, in
+116 min 17 s beside the rebuilds of releases 2.0, 1.1 and 1.0. Its
+layouts are runs g4 and h3 (``runs/grade_3_0.rst``).
+
+Releases 2.0, 1.1 and 1.0 stay buildable with ``make signoff-2.0``,
+``make signoff-1.1`` and ``make signoff-1.0``. After the last flow
+change each ran once on a fresh clone of ``f743633`` (r9 to r11), gave
+SIGNOFF PASS with its recorded figures, and every hand-off view came out
+equal to its release run's, date stamps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - levels, constraints and settings of the grade
+     - ``release_3_0.mk``, ``constraints/*_3_0.sdc``,
+       ``flow/settings/*_3_0.tcl``
+   * - stage scripts of the grade
+     - ``flow/place_3_0.tcl``, ``flow/cts_3_0.tcl``,
+       ``flow/budget_reference.tcl``, ``flow/eco_3_0.tcl``
+   * - sign-off configurations, with the locked limits of release 3.0
+     - ``signoff/westbury_tile_3_0.toml``, ``signoff/westbury_3_0.toml``
+       and their ``.limits.toml``
+   * - records of the layout runs and of the release run
+     - ``runs/grade_3_0.rst``, ``runs/release.rst``
+
+The figures of release 3.0 come from runs g4 and h3
+(``runs/grade_3_0.rst``), with their whole sign-off runs, ``make
+checks-3.0`` and the reports there. Where release 2.0's figure differs,
+it is given beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.0
+     - release 3.0
+   * - clock ``clk`` at SS, ``func``
+     - 800 ps
+     - 888 ps
+     - 800 ps
+   * - setup at SS, tile and top
+     - slack >= 0
+     - +25.8, +39.4 ps at 888 ps
+     - +11.8, +29.6 ps
+   * - hold at SS, TT and FF, tile and top
+     - slack >= 0
+     - +8.4, +7.8 ps
+     - +8.1, +7.1 ps
+   * - flat timing with eight tiles, SS
+     - slack >= 0
+     - setup +25.5 ps, hold +17.6 ps
+     - setup +15.5 ps, hold +19.8 ps
+   * - flat timing with eight tiles, FF
+     - slack >= 0
+     - setup +254.1 ps, hold +5.1 ps
+     - setup +187.1 ps, hold +3.9 ps
+   * - chain paths (896), setup at SS and hold at FF
+     - slack >= 0
+     - +459.5, +72.8 ps
+     - +381.6, +78.4 ps
+   * - clock insertion and skew across the hierarchy, SS
+     - 595 ps, 100 ps
+     - 307.4, 49.3 ps
+     - 318.3, 37.6 ps
+   * - SLVT share of cells, tile and top
+     - 28% at each level
+     - 0.0%, 3.6%
+     - 5.8%, 4.5%
+   * - hold-buffer share of the cell area, tile and top
+     - 8%
+     - 0.98%, 1.71%
+     - 0.93%, 2.54%
+   * - tile utilization
+     - 60%
+     - 60.5%
+     - 60.7%
+   * - static IR drop, tile and top
+     - 0.5%, 2.5%
+     - 0.331%, 0.923%
+     - 0.272%, 0.994%
+   * - outlines and pins
+     - release 2.0's
+     -
+     - same, sign-off ``frozen`` at both levels
+   * - power at TT on the workload
+     -
+     - 136.6 mW
+     - 152.1 mW
+   * - routed netlists equal to the RTL
+     - proof, no open point
+     - equivalent
+     - equivalent (tile 207, top 2,426 RTL compare points)
+   * - hand-off timing against sign-off
+     - 1 ps
+     - 0.47 ps
+     - 0.000 ps, one SDC for each mode and corner
+
+What an integrator must change from release 2.0:
+
+- The clock: ``clk`` is 800 ps in ``func``. ``cfg_clk`` and ``shift``
+  stay at 5 ns.
+- Every view but the footprint: the netlist, GDS, Liberty, SPEF and
+  hand-off SDC of both levels are new files. The LEF's size and pins and
+  the pin list equal release 2.0's, which ``make views-3.0-manifest``
+  checks. The hand-off SDC's budget reference register has moved.
+- The pixel rate: 625 million pixels a second at 0.5 pixel per clock.
+- Nothing changes in the register map, the protocol or the resets. The
+  register port's synchronizers have 800 ps instead of 888 ps of
+  ``clk`` to settle, which is not measured.
+
+Open in release 3.0, beside release 2.0's points:
+
+- The tile's worst path at sign-off is its ``tile_index`` input
+  (+11.8 ps), which keeps 50% of the period outside although the top
+  ties ``tile_index`` to a constant.
+- Each FMA's stage clock gates hang on three or four neighbouring leaves
+  of the tile's tree, not on one: moving them onto one net (run g2)
+  doubled the tile's skew and cost the top 23 ps of setup. Their stage
+  paths get back 5.1 to 14.9 ps of pessimism.
+- The top's ECO picks its budget references from the router's
+  extraction. Sign-off picked other registers at the same mean arrival,
+  and the difference between them was not measured.
+- The register port's synchronizers have 800 ps to settle, which is not
+  measured.
+- The SRAMs' typical Liberty serves every corner, so their paths, power
+  and drop stay estimates, as in release 2.0.
+- Release 2.0's and release 1.0's tile source checks left CI, since
+  release 3.0's tile reads the same tile RTL with release 1.1's bench.
+
 Release 2.0
 -----------
 
@@ -13,8 +171,9 @@ unchanged (date stamps aside). The top is placed and routed afresh with
 SRAMs facing each other (``doc/plan.rst``, section Release 2.0
 floorplan).
 
-``make signoff`` builds the tile and the compact top from a clean
-checkout, signs both off with the release bars
+``make signoff-2.0`` (``make signoff`` until release 3.0) builds the
+tile and the compact top from a clean checkout, signs both off with the
+release bars
 (``signoff/westbury_tile.toml``, ``signoff/westbury_2_0.toml``), proves
 the routed netlists against the RTL (``make equiv-final``), runs the
 project's checks on the compact top (``make checks-2.0``) and collects
@@ -129,7 +288,7 @@ Open in release 2.0, beside release 1.1's points:
   sources. Release 1.0's top keeps its own.
 
 To rebuild release 2.0, clone the repository, link ``build`` to an empty
-folder outside it, and run ``make signoff THREADS=8``, as under
+folder outside it, and run ``make signoff-2.0 THREADS=8``, as under
 `Rebuilding`_ for release 1.0. The views are then in
 ``build/views_westbury_2_0/``.
 

@@ -1,9 +1,10 @@
-Release runs (r1 to r7)
-=======================
+Release runs (r1 to r11)
+========================
 
-Runs r1 and r2 are release 1.0's, r3 is release 1.1's, and r4 and r5
-are release 2.0's (see the sections at the end). Runs r6 and r7 rebuild
-releases 1.1 and 1.0 from release 2.0's sources.
+Runs r1 and r2 are release 1.0's, r3 is release 1.1's, r4 and r5 are
+release 2.0's and r8 is release 3.0's (see the sections at the end).
+Runs r6 and r7 rebuild releases 1.1 and 1.0 from release 2.0's sources,
+and r9 to r11 rebuild releases 2.0, 1.1 and 1.0 from release 3.0's.
 
 The release run is ``make signoff THREADS=8`` on a fresh clone with an
 empty ``build/`` (a link to a new folder under ``/var/cache``) and the
@@ -376,3 +377,78 @@ views of release 1.1's top equal ``manifests/release_1_1_westbury.tsv``
 (``eco/view_digest.py --against``). The other project checks of both
 passed as in r3 and r2.
 
+Release 3.0 (r8, commit ``f743633``)
+------------------------------------
+
+``make signoff THREADS=4`` on a fresh clone of ``f743633`` with an empty
+``build/`` and the locked limits beside the clone took 116 min 17 s,
+beside r9 to r11 (four builds of 4 threads on 15 cores). It built
+release 2.0's routed tile and top for the ``[frozen]`` starts, then
+release 3.0's tile and top, and passed every step::
+
+   SIGNOFF PASS westbury_tile_3_0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury_3_0: 31 passed; not applicable: antenna, rebuilt, faults
+   figures: bench_pixels_per_kclock=500 synth_cells=12725 die_area_um2=69107 core_area_um2=23395 cell_area_um2=3097.5 wire_length_um=1.9051e+05 power_mw=152.12 period_ns=0.8 setup_slack_ns=0.029623 hold_slack_ns=0.007129 timed_endpoints=30858 exceptions=5 excepted_endpoints=11204 max_delays_ns=5.8
+   [equiv] westbury_tile_3_0: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 19 s, peak 477 MB
+   [equiv] westbury_3_0: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 21 s, peak 340 MB
+   PASS flat timing SS: setup 15.5 ps, hold 19.8 ps, chain setup 381.6 ps, chain hold 176.8 ps, insertion 318.3 ps, skew 37.6 ps, neighbour skew 3.1 ps
+   PASS flat timing FF: setup 187.1 ps, hold 3.9 ps, chain setup 586.6 ps, chain hold 78.4 ps, insertion 187.6 ps, skew 28.5 ps, neighbour skew 3.0 ps
+   PASS cell mix: tile SLVT 5.8%, hold 0.93%, utilization 60.7%; top SLVT 4.5%, hold 2.54%
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.000 ps
+   PASS footprint: size and pins equal
+   [release 3.0] footprints and pins as release 2.0's, netlists, GDS, Liberty, SPEF and SDC new
+
+The tile's record check compared 15 of 15 figures with runs/signoff.csv.
+Every figure equals runs g4 and h3, and the 32 hand-off views of both
+levels equal those of the build that made g4 and h3, date stamps aside.
+Their digests are committed as ``manifests/release_3_0_westbury.tsv`` and
+``manifests/release_3_0_westbury_tile.tsv``.
+
+Releases 2.0, 1.1 and 1.0 on release 3.0's sources (r9 to r11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last flow change (``f743633``), ``make signoff-2.0`` (r9),
+``make signoff-1.1`` (r10) and ``make signoff-1.0`` (r11) ran once each,
+every one on its own fresh clone with its own empty ``build/``, side by
+side with r8 at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - target
+     - time
+     - verdicts
+     - views against the release run
+   * - r9
+     - ``signoff-2.0``
+     - 107 min 7 s
+     - SIGNOFF PASS ``westbury_tile`` (28) and ``westbury_2_0`` (31,
+       record 16 of 16), setup +39.4 ps, hold +7.8 ps; proofs,
+       flat timing, cell mix, array, four-state, scan shift and hand-off
+       timing (0.473 ps) as r4
+     - top 12 of 12 equal r5's digests, tile 12 of 12 equal r2's
+   * - r10
+     - ``signoff-1.1``
+     - 117 min 41 s
+     - SIGNOFF PASS ``westbury_tile`` (28) and ``westbury_1_1`` (31,
+       record 16 of 16), setup +30.4 ps, hold +6.4 ps; the three proofs
+       as r3 (release 1.0's top refuted, and equal with the 64 counter
+       registers cut); checks and hand-off timing (0.330 ps) as r3
+     - top 12 of 12 equal r3's digests
+   * - r11
+     - ``signoff-1.0``
+     - 112 min 10 s
+     - SIGNOFF PASS ``westbury_tile`` (28) and ``westbury`` (30, record 16
+       of 16), setup +89.1 ps, hold +6.4 ps; proofs, checks and hand-off
+       timing (0.348 ps) as r2
+     - tile and top 12 of 12 each equal r2's digests
+
+Views were compared with ``eco/view_digest.py --against`` and the
+manifests of ``runs/manifests/``, date stamps aside.
+
+CI on a fresh clone of ``f743633`` with an empty ``HOME`` and 4 threads
+passed 7 of 7 steps in 19 min 50 s, beside r8 and r9. Each sign-off run
+of step 3 (release 1.0's top, release 3.0's tile and top) passed
+``lock`` against the locked limits and bench beside the clone.

@@ -17,3 +17,8 @@ These files are generated and committed as references for later releases.
 
 ``release_2_0_westbury.tsv`` and ``release_2_0_westbury_pins.def``
    The same two files for release 2.0's compact top, from release run r5.
+
+``release_3_0_westbury_tile.tsv`` and ``release_3_0_westbury.tsv``
+   Digests of release 3.0's hand-off views of both levels from release run
+   r8, written by ``eco/view_digest.py --out``. The hand-off SDC is one file
+   for each mode and corner.
