@@ -26,8 +26,8 @@ stage clock gates gathered before the clock tree and leakage given back
 after closure; the top is laid out again with hold repaired at SS and FF
 together (`doc/plan.rst`, section Release 3.0 budgets). The figures
 below come from runs g4 (tile) and h3 (top) of `runs/grade_3_0.rst`,
-built by commit `d71e709` and every later commit. `make signoff` on a fresh clone of `f743633` (release run r8,
-`runs/release.rst`) built release 2.0's layouts and both levels of
+built by commit `d71e709` and every later commit. `make signoff` on a
+fresh clone of `f743633` (release run r8, `runs/release.rst`) built release 2.0's layouts and both levels of
 release 3.0, gave SIGNOFF PASS with the release bars for
 `westbury_tile_3_0` (29 checks) and `westbury_3_0` (31 checks), proved
 both routed netlists, passed every project check and collected the
@@ -43,8 +43,9 @@ Closed in release 3.0:
   of pessimism through shared clock trunk;
 - the top at 800 ps in release 2.0's outline and pins, with no hold cell
   on `rst_n` ahead of its first branch;
-- SIGNOFF PASS of `westbury_tile_3_0` (28 checks) and `westbury_3_0`
-  (30 checks), recorded in `runs/signoff.csv`, both routed netlists
+- SIGNOFF PASS of `westbury_tile_3_0` and `westbury_3_0` (28 and 30
+  checks when recorded in `runs/signoff.csv`, 29 and 31 with the release
+  bars in r8), both routed netlists
   proved against release 1.1's RTL, flat timing with all eight tiles and
   the project's checks at 800 ps;
 - hand-off views with a manifest against release 2.0's (same footprint
