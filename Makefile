@@ -90,6 +90,7 @@ $(1)_COMMON = $$(call stamp,$$(FLOW_SCRIPTS) $$($(1)_SETTINGS) $$($(1)_SDC) $$($
 	$$(subst @CORNER@,slow,$$($(1)_LIBS)) $$(subst @CORNER@,fast,$$($(1)_LIBS)))
 
 $(1)_SYNTH_SDC ?= $$($(1)_SDC)
+$(1)_SWAP_SCRIPT ?= flow/scan_swap.tcl
 $(1)_PLACE_SCRIPT ?= flow/place.tcl
 $(1)_CTS_SCRIPT ?= flow/cts.tcl
 $(1)_ECO_SCRIPT ?= flow/eco.tcl
@@ -105,8 +106,8 @@ $$($(1)_DIR)/1_floorplan.odb: $$(call stamp,$$($(1)_DIR)/synth/synth.v flow/floo
 $$($(1)_DIR)/2_power.odb: $$(call stamp,$$($(1)_DIR)/1_floorplan.odb flow/power.tcl) $$($(1)_COMMON)
 	$$(call run_stage,$(1),2_power,$$($(1)_ENV) $$(PNR) flow/power.tcl)
 
-$$($(1)_DIR)/3_scan_swap.odb: $$(call stamp,$$($(1)_DIR)/2_power.odb flow/scan_swap.tcl) $$($(1)_COMMON)
-	$$(call run_stage,$(1),3_scan_swap,$$($(1)_ENV) $$(PNR) flow/scan_swap.tcl)
+$$($(1)_DIR)/3_scan_swap.odb: $$(call stamp,$$($(1)_DIR)/2_power.odb $$($(1)_SWAP_SCRIPT)) $$($(1)_COMMON)
+	$$(call run_stage,$(1),3_scan_swap,$$($(1)_ENV) $$(PNR) $$($(1)_SWAP_SCRIPT))
 
 $$($(1)_DIR)/4_global_place.odb: $$(call stamp,$$($(1)_DIR)/3_scan_swap.odb flow/global_place.tcl) $$($(1)_COMMON)
 	$$(call run_stage,$(1),4_global_place,$$($(1)_ENV) $$(PNR) flow/global_place.tcl)
@@ -457,4 +458,5 @@ check-floorplan-2.0-bad: place-2.0
 	@echo "[case] the check failed as expected"
 
 include release_3_0.mk
+include release_3_1.mk
 include ci.mk
