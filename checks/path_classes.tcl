@@ -30,6 +30,23 @@ proc cells {pattern} { need "cells $pattern" [get_cells -quiet $pattern] }
 
 proc pins {pattern} { need "pins $pattern" [get_pins -quiet $pattern] }
 
+# Return sign-off's own setup slack in ps at each endpoint, from the facts that its timing run records in ns
+proc signoff_setup {facts} {
+    if {![file readable $facts]} { fail "$facts is missing" }
+    set slacks [dict create]
+    set channel [open $facts]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        if {[lrange $fields 0 2] ne {slack max setup}} continue
+        set value [expr {[lindex $fields 4] * 1000.0}]
+        set end [lindex $fields 5]
+        if {![dict exists $slacks $end] || $value < [dict get $slacks $end]} { dict set slacks $end $value }
+    }
+    close $channel
+    if {![dict size $slacks]} { fail "$facts holds no setup slack" }
+    return $slacks
+}
+
 # Time one class: worst slack with its start and end, and the ends that fail
 proc measure {side options} {
     set worst ""
@@ -76,8 +93,11 @@ proc check {} {
     set sdc [setting CLASS_SDC ""]
     set corner [setting CLASS_CORNER ""]
     set report [setting CLASS_REPORT ""]
+    set class_set [setting CLASS_SET path]
     set kit $::env(FLOW_HOME)/platforms/asap7
     if {$level ni {tile top}} { fail "CLASS_LEVEL is '$level', not tile or top" }
+    if {$class_set ni {path control settling}} { fail "CLASS_SET is '$class_set', not path, control or settling" }
+    if {$class_set ne "path" && $corner ne "SS"} { fail "the $class_set classes are timed for setup at SS only" }
     switch -- $corner {
         SS { set side max; set label setup; set view slow }
         FF { set side min; set label hold; set view fast }
@@ -146,10 +166,27 @@ proc check {} {
     read_spef $spef
 
     # Constrain in mode func on the built clock tree
-    set ::SIGNOFF_MODE func
-    set ::env(SIGNOFF_MODE) func
-    set ::clock_tree_built 1
-    uplevel #0 [list source $sdc]
+    set channel [open $sdc]
+    set head [read $channel 400]
+    close $channel
+    if {[string match "*Created by write_sdc*" $head]} {
+        # Sign-off writes its effective SDC in ns and fF, so read it in those units and then go back to the
+        # libraries' units, which the tables are given in.
+        with_output_to_variable text { report_units }
+        set units {}
+        foreach quantity {time capacitance resistance} {
+            if {![regexp "\\m$quantity\\s+1(\\S+)" $text -> unit]} { fail "the $quantity unit can't be read from:\n$text" }
+            lappend units -$quantity $unit
+        }
+        set_cmd_units -time ns -capacitance fF -resistance kohm
+        read_sdc $sdc
+        set_cmd_units {*}$units
+    } else {
+        set ::SIGNOFF_MODE func
+        set ::env(SIGNOFF_MODE) func
+        set ::clock_tree_built 1
+        uplevel #0 [list source $sdc]
+    }
     foreach clock [all_clocks] { set_propagated_clock $clock }
     set_operating_conditions -analysis_type on_chip_variation
     set ::sta_recovery_removal_checks_enabled 1
@@ -179,7 +216,81 @@ proc check {} {
 
     # Define the classes
     set classes {}
-    if {$level eq "tile"} {
+    set columns {}
+    if {$class_set eq "control"} {
+        # Read the control classes, which the layout flow shares
+        set file [setting CLASS_CONTROL [file join [file dirname [info script]] control_classes.tcl]]
+        if {![file readable $file]} { fail "$file is missing" }
+        uplevel #0 [list source $file]
+        if {![dict exists $::control_classes $level]} { fail "$file holds no classes of the $level" }
+        set columns {target_ps over_target_ps signoff_slack_ps}
+        set signoff [signoff_setup $out/timing/func/$corner/sta.tsv]
+        set reserves [dict create]
+
+        # Match each class's cells, failing on a pattern that matches none
+        dict for {name patterns} [dict get $::control_classes $level] {
+            if {[catch { control_class_cells $patterns } cells]} { fail $cells }
+            puts "class $name: [llength $cells] cells from [join $patterns]"
+            lappend classes $name [list -to $cells]
+
+            # Take sign-off's worst slack over the class's endpoints
+            set members [dict create]
+            foreach cell $cells { dict set members [get_full_name $cell] 1 }
+            set worst ""
+            dict for {end slack} $signoff {
+                if {![dict exists $members [string range $end 0 [string last / $end]-1]]} continue
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            dict set reserves $name [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+        }
+    } elseif {$class_set eq "settling"} {
+        # Read sign-off's own slacks
+        set facts $out/timing/func/$corner/sta.tsv
+        set signoff [signoff_setup $facts]
+
+        # Pair each first stage with the register that its output feeds
+        # The scan chain often runs from the first stage to the second too, so scan inputs are left out.
+        set registers [dict create]
+        foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+        set columns {clock period_ps from_clock signoff_slack_ps}
+        set pairs [dict create]
+        foreach first [lsort -dictionary [lmap cell [cells *sync*meta*] { get_full_name $cell }]] {
+            set seconds {}
+            foreach path [find_timing_paths -path_delay max -from [get_cells $first] -group_path_count 10000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set end [get_full_name [get_property $path endpoint]]
+                set cut [string last / $end]
+                if {$cut < 0 || ![dict exists $registers [string range $end 0 $cut-1]]} continue
+                if {[string range $end $cut+1 end] in {SI SE}} continue
+                lappend seconds $end
+                set launch [get_name [get_property $path startpoint_clock]]
+                set clock [get_name [get_property $path endpoint_clock]]
+            }
+            if {[llength $seconds] != 1} { fail "$first feeds [llength $seconds] registers, not one: $seconds" }
+            set second [lindex $seconds 0]
+            if {$launch ne $clock} { fail "$first on $launch feeds $second on $clock" }
+            if {![dict exists $signoff $second]} { fail "sign-off's $facts has no setup slack at $second" }
+
+            # Name the clocks that launch into the first stage
+            set sources {}
+            foreach path [find_timing_paths -path_delay max -to [get_cells $first] -group_path_count 10000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set end [get_full_name [get_property $path endpoint]]
+                if {[string range $end [string last / $end]+1 end] in {SI SE}} continue
+                set source [get_property $path startpoint_clock]
+                if {$source ne "" && [get_name $source] ni $sources} { lappend sources [get_name $source] }
+            }
+            if {![llength $sources]} { set sources - }
+
+            # Name the pair after its synchronizer
+            set name $first
+            regsub {\.[^.]*meta[^.]*$} $first {} name
+            puts "pair $name: $first -> $second on $clock, from [join $sources ,]"
+            lappend classes $name [list -from [get_cells $first] -to [get_pins $second]]
+            dict set pairs $name [list $clock [format %.1f [get_property [get_clocks $clock] period]] [join $sources ,] \
+                [format %.1f [dict get $signoff $second]]]
+        }
+    } elseif {$level eq "tile"} {
         foreach {unit prefix} {divide u_divide.u_fma first u_attribute.two_pipes.u_first second u_attribute.two_pipes.u_second} {
             for {set stage 1} {$stage <= 5} {incr stage} {
                 lappend classes "fma $unit s$stage" [list -to [cells $prefix.s${stage}_*]]
@@ -231,26 +342,53 @@ proc check {} {
 
     # Time each class
     set channel [open $report w]
-    puts $channel [join {class check slack_ps failing worst_start worst_end crpr_ps} \t]
+    puts $channel [join [concat {class check slack_ps failing worst_start worst_end crpr_ps} $columns] \t]
     set format "%-26s %-5s %10s %8s  %s -> %s  crpr %s"
-    puts [format $format class check slack failing start end crpr]
+    puts [join [concat [list [format $format class check slack failing start end crpr]] $columns] "  "]
     set timed 0
+    set untimed {}
+    set differences {}
     foreach {name options} $classes {
         set result [measure $side $options]
         if {![llength $result]} {
             set row [list $name $label "no path" - - - -]
+            lappend untimed $name
         } else {
             lassign $result slack count start end crpr
             set row [list $name $label [format %.1f $slack] $count $start $end $crpr]
             incr timed
         }
-        puts $channel [join $row \t]
+        switch -- $class_set {
+            control {
+                set over -
+                if {[llength $result]} { set over [format %+.1f [expr {$slack - $::control_reserve}]] }
+                set notes [list $::control_reserve $over [dict get $reserves $name]]
+            }
+            settling { set notes [dict get $pairs $name] }
+            default { set notes {} }
+        }
+        # Note where this timer and sign-off's differ by more than 1 ps
+        # The router's timer gives some complex cells up to 15 ps more delay than sign-off's timer does.
+        if {$class_set ne "path" && [llength $result]} {
+            set figure [lindex $notes end]
+            if {![string is double -strict $figure]} { fail "sign-off records no setup slack for $name" }
+            if {abs($slack - $figure) > 1.0} {
+                lappend differences [format "%s %.1f ps here and %.1f ps in sign-off's timing" $name $slack $figure]
+            }
+        }
+        puts $channel [join [concat $row $notes] \t]
         flush $channel
-        puts [format $format {*}$row]
+        puts [join [concat [list [format $format {*}$row]] $notes] "  "]
     }
     close $channel
+    foreach line $differences { puts "note: $line" }
     if {!$timed} { fail "no class holds a timed path" }
-    puts "PASS path classes $module $corner: [expr {[llength $classes] / 2}] classes in $report"
+    if {$class_set ne "path" && [llength $untimed]} { fail "no timed path in [join $untimed {, }]" }
+    if {$class_set eq "path"} {
+        puts "PASS path classes $module $corner: [expr {[llength $classes] / 2}] classes in $report"
+    } else {
+        puts "PASS path classes $module $corner $class_set: [expr {[llength $classes] / 2}] classes in $report"
+    }
 }
 
 if {[catch check message]} { fail $message }
