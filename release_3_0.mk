@@ -131,11 +131,12 @@ G_HANDOFF := $(BUILD)/views_westbury_3_0
 g_handoff_sdcs := $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
 	$(G)/views/westbury_tile.$(mode).$(corner).sdc $(H)/views/westbury.$(mode).$(corner).sdc))
 
-.PHONY: views-3.0-collect views-3.0-timing views-3.0-manifest checks-3.0 picture-3.0 signoff
-views-3.0-collect: gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0 $(g_handoff_sdcs)
-	@for pair in westbury_tile:$(G):$(BUILD)/signoff/westbury_tile_3_0 westbury:$(H):$(BUILD)/signoff/westbury_3_0; do \
+.PHONY: views-3.0-collect views-3.0-timing views-3.0-manifest checks-3.0 picture-3.0 signoff-3.0
+# Collect a release's views: release, tile build, top build, views folder
+define collect_views
+	@for pair in westbury_tile:$(2):$(BUILD)/signoff/westbury_tile_$(1) westbury:$(3):$(BUILD)/signoff/westbury_$(1); do \
 	  IFS=: read -r level dir signed <<< "$$pair"; \
-	  out=$(G_HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  out=$(4)/$$level; rm -rf $$out; mkdir -p $$out; \
 	  for spef in SS TT FF; do \
 	    test -f $$signed/parasitics/$$spef.spef || { echo "no $$spef.spef in $$signed: run its sign-off first"; exit 1; }; \
 	    cp $$signed/parasitics/$$spef.spef $$out/$$level.$$spef.spef; \
@@ -147,8 +148,33 @@ views-3.0-collect: gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0 $(g_handoff_sdc
 	  for mode in $(handoff_modes); do for corner in $(handoff_corners); do \
 	    cp $$dir/views/$$level.$$mode.$$corner.sdc $$out/; \
 	  done; done; \
-	  echo "[$$level] views of release 3.0 in $$out"; \
+	  echo "[$$level] views of release $(subst _,.,$(1)) in $$out"; \
 	done
+endef
+
+# Compare a release's views with the release before: views folder, release, release before, tile manifest and LEF
+# before, top manifest and LEF before
+define compare_views
+	python3 flow/manifest.py $(1)/westbury_tile $(1)/westbury
+	python3 eco/view_digest.py $(1)/westbury_tile --against $(4) | tee $(1)/westbury_tile.against_$(3).txt
+	python3 eco/view_digest.py $(1)/westbury --against $(6) | tee $(1)/westbury.against_$(3).txt
+	python3 eco/lef_footprint.py $(1)/westbury_tile/westbury_tile.lef --against $(5)
+	python3 eco/lef_footprint.py $(1)/westbury/westbury.lef --against $(7)
+	@for level in westbury_tile westbury; do \
+	  grep -qE "^ *$$level\.pins +same$$" $(1)/$$level.against_$(3).txt || \
+	    { echo "[release $(2)] $$level.pins differs from release $(subst _,.,$(3))'s"; exit 1; }; \
+	  for view in $$level.v $$level.gds $${level}_slow.lib $${level}_fast.lib $$level.SS.spef; do \
+	    grep -qE "^ *$$view +changed" $(1)/$$level.against_$(3).txt || \
+	      { echo "[release $(2)] $$view is release $(subst _,.,$(3))'s"; exit 1; }; \
+	  done; \
+	  grep -qE "^ *$$level\.func\.SS\.sdc +($(8))$$" $(1)/$$level.against_$(3).txt || \
+	    { echo "[release $(2)] the hand-off SDC of $$level is not $(8)"; exit 1; }; \
+	done
+	@echo "[release $(2)] footprints and pins as release $(subst _,.,$(3))'s, netlists, GDS, Liberty and SPEF changed, SDC $(8)"
+endef
+
+views-3.0-collect: gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0 $(g_handoff_sdcs)
+	$(call collect_views,3_0,$(G),$(H),$(G_HANDOFF))
 
 views-3.0-timing: views-3.0-collect
 	python3 checks/handoff_timing.py --views $(G_HANDOFF) --signoff $(BUILD)/signoff --name westbury_tile=westbury_tile_3_0 \
@@ -156,24 +182,8 @@ views-3.0-timing: views-3.0-collect
 
 # Manifest of the views against release 2.0's: the footprint and pins stay, and every other view is new
 views-3.0-manifest: views-3.0-timing views-tile views-2.0
-	python3 flow/manifest.py $(G_HANDOFF)/westbury_tile $(G_HANDOFF)/westbury
-	python3 eco/view_digest.py $(G_HANDOFF)/westbury_tile --against runs/manifests/release_1_0_westbury_tile.tsv \
-	  | tee $(G_HANDOFF)/westbury_tile.against_2_0.txt
-	python3 eco/view_digest.py $(G_HANDOFF)/westbury --against runs/manifests/release_2_0_westbury.tsv \
-	  | tee $(G_HANDOFF)/westbury.against_2_0.txt
-	python3 eco/lef_footprint.py $(G_HANDOFF)/westbury_tile/westbury_tile.lef --against $(T)/views/westbury_tile.lef
-	python3 eco/lef_footprint.py $(G_HANDOFF)/westbury/westbury.lef --against $(C)/views/westbury.lef
-	@for level in westbury_tile westbury; do \
-	  grep -qE "^ *$$level\.pins +same$$" $(G_HANDOFF)/$$level.against_2_0.txt || \
-	    { echo "[release 3.0] $$level.pins differs from release 2.0's"; exit 1; }; \
-	  for view in $$level.v $$level.gds $${level}_slow.lib $${level}_fast.lib $$level.SS.spef; do \
-	    grep -qE "^ *$$view +changed" $(G_HANDOFF)/$$level.against_2_0.txt || \
-	      { echo "[release 3.0] $$view is release 2.0's"; exit 1; }; \
-	  done; \
-	  grep -qE "^ *$$level\.func\.SS\.sdc +new$$" $(G_HANDOFF)/$$level.against_2_0.txt || \
-	    { echo "[release 3.0] no new hand-off SDC of $$level"; exit 1; }; \
-	done
-	@echo "[release 3.0] footprints and pins as release 2.0's, netlists, GDS, Liberty, SPEF and SDC new"
+	$(call compare_views,$(G_HANDOFF),3.0,2_0,runs/manifests/release_1_0_westbury_tile.tsv,$(T)/views/westbury_tile.lef,\
+	  runs/manifests/release_2_0_westbury.tsv,$(C)/views/westbury.lef,new)
 
 # The project's checks on release 3.0, flat timing at 800 ps
 checks-3.0: rev-sources
@@ -197,14 +207,14 @@ doc/images/westbury_3_0.png: $(H)/final/final.def flow/picture.tcl
 	$(call run_stage,westbury_3_0,picture,PICTURE_LEFS="$(westbury_3_0_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@ \
 	  PICTURE_RESOLUTION=0.45 $(DRAW) flow/picture.tcl)
 
-# Release 3.0: build release 2.0's routed tile and top, which the grade's outlines and pins are held to, then the
+# Release 3.0 (make signoff-3.0): build release 2.0's routed tile and top, which the grade's outlines and pins are held to, then the
 # grade's tile and top; sign off both with the release bars, prove the routed netlists, run the project's checks
 # at 800 ps, then collect and check the hand-off views
-signoff: gds-tile final-2.0 design-3.0 gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0
+signoff-3.0: gds-tile final-2.0 design-3.0 gds-tile-3.0 views-tile-3.0 gds-3.0 views-3.0
 	@status=0; \
 	$(SIGNOFF) run signoff/westbury_tile_3_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/westbury_3_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory equiv-final-3.0 || status=1; \
 	$(MAKE) --no-print-directory checks-3.0 || status=1; \
 	$(MAKE) --no-print-directory views-3.0-manifest || status=1; \
 	exit $$status

@@ -1,5 +1,8 @@
 # Release 3.1: release 3.0 with spare cell groups for metal-only changes
 
+include checks/spares.mk
+include checks/reports.mk
+
 # Tile
 westbury_tile_3_1_MODULE := westbury_tile
 westbury_tile_3_1_SDC := constraints/westbury_tile_3_0.sdc
@@ -46,8 +49,8 @@ $(eval $(call reference_rules,westbury_3_1))
 # Scripts that the release's own stage scripts source
 define spare_stage_rules
 $$($(1)_DIR)/3_scan_swap.odb: $$(call stamp,flow/scan_swap.tcl flow/spares.tcl)
-$$($(1)_DIR)/7_cts.odb: $$(call stamp,flow/cts_3_0.tcl flow/reserve.tcl)
-$$($(1)_DIR)/11_eco.odb: $$(call stamp,flow/eco_3_0.tcl flow/reserve.tcl)
+$$($(1)_DIR)/7_cts.odb: $$(call stamp,flow/cts_3_0.tcl flow/reserve.tcl checks/control_classes.tcl)
+$$($(1)_DIR)/11_eco.odb: $$(call stamp,flow/eco_3_0.tcl flow/reserve.tcl checks/control_classes.tcl)
 endef
 
 $(eval $(call spare_stage_rules,westbury_tile_3_1))
@@ -93,3 +96,68 @@ eco-3.1: synth-3.1 $(U)/11_eco.odb
 final-3.1: synth-3.1 $(U)/final/final.odb
 gds-3.1: gds-tile-3.1 synth-3.1 $(U)/final/final.gds
 views-3.1: synth-3.1 $(addprefix $(U)/views/westbury,.lef _slow.lib _typical.lib _fast.lib)
+
+# Picture of the routed top with its spare groups, committed under doc/images
+.PHONY: picture-3.1
+picture-3.1: doc/images/westbury_3_1.png
+
+doc/images/westbury_3_1.png: $(U)/final/final.def flow/eco_picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,westbury_3_1,picture,PICTURE_LEFS="$(westbury_3_1_LEFS)" PICTURE_DEF=$< PICTURE_CELLS='spare_*' \
+	  PICTURE_DIE=1 PICTURE_OUT=$@ PICTURE_RESOLUTION=0.45 $(DRAW_GUI) flow/eco_picture.tcl)
+
+# Hand-off constraints of each level, mode and corner, as release 3.0's
+$(eval $(call grade_handoff_rules,westbury_tile_3_1,westbury_tile))
+$(eval $(call grade_handoff_rules,westbury_3_1,westbury))
+
+U_HANDOFF := $(BUILD)/views_westbury_3_1
+u_handoff_sdcs := $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+	$(S)/views/westbury_tile.$(mode).$(corner).sdc $(U)/views/westbury.$(mode).$(corner).sdc))
+
+.PHONY: views-3.1-collect views-3.1-timing views-3.1-manifest checks-3.1 spares-3.1 reports-3.1 spare-tables signoff
+views-3.1-collect: gds-tile-3.1 views-tile-3.1 gds-3.1 views-3.1 $(u_handoff_sdcs)
+	$(call collect_views,3_1,$(S),$(U),$(U_HANDOFF))
+
+views-3.1-timing: views-3.1-collect
+	python3 checks/handoff_timing.py --views $(U_HANDOFF) --signoff $(BUILD)/signoff --name westbury_tile=westbury_tile_3_1 \
+	  --name westbury=westbury_3_1 --logs $(BUILD)/handoff_timing_westbury_3_1 --sta "$(STA)" --jobs $(THREADS)
+
+# Manifest of the views against release 3.0's: the footprint and pins stay, and the netlists, layouts and
+# timing views change with the spares
+views-3.1-manifest: views-3.1-timing views-tile-3.0 views-3.0
+	$(call compare_views,$(U_HANDOFF),3.1,3_0,runs/manifests/release_3_0_westbury_tile.tsv,$(G)/views/westbury_tile.lef,\
+	  runs/manifests/release_3_0_westbury.tsv,$(H)/views/westbury.lef,changed|same)
+
+# The spares of both final layouts against their insertion lists
+spares-3.1:
+	$(MAKE) --no-print-directory check-spares LEVEL=westbury_tile_3_1 DEF=$(S)/final/final.def
+	$(MAKE) --no-print-directory check-spares LEVEL=westbury_3_1 DEF=$(U)/final/final.def TOP=1 LEF=$(S)/views/westbury_tile.lef
+
+# Tables of the spare groups for the integration notes, generated from the final layouts
+spare-tables: spares-3.1
+	@mkdir -p doc/spares
+	cp $(S)/spares_groups.rst doc/spares/westbury_tile_3_1.rst
+	cp $(U)/spares_groups.rst doc/spares/westbury_3_1.rst
+
+# Settling time, flat timing by class, budget references and control reserve of release 3.1
+reports-3.1:
+	$(MAKE) --no-print-directory report-settling report-flat-classes report-references report-control REPORTS_RELEASE=3_1
+
+# The project's checks on release 3.1, flat timing at 800 ps, and the spare comparison
+checks-3.1: rev-sources
+	FLAT_SDC=$(westbury_3_1_SDC) $(MAKE) --no-print-directory checks CHECK_TOP=$(BUILD)/signoff/westbury_3_1 \
+	  CHECK_TILE=$(BUILD)/signoff/westbury_tile_3_1 TOP_DEF=$(U)/final/final.def TILE_DEF=$(S)/final/final.def \
+	  TILE_LEF=$(S)/views/westbury_tile.lef RTL_FILES="$(REV_FILES)" CHECK_BUILD=$(BUILD)/checks_westbury_3_1
+	$(MAKE) --no-print-directory spares-3.1 reports-3.1
+
+# Release 3.1: build release 3.0's routed tile and top, which the outlines and pins are held to, then release 3.1's
+# tile and top; sign off both with the release bars, prove the routed netlists, run the project's checks and the
+# spare comparison, then collect and check the hand-off views
+signoff: final-tile-3.0 final-3.0 design-3.1 gds-tile-3.1 views-tile-3.1 gds-3.1 views-3.1
+	@status=0; \
+	$(SIGNOFF) run signoff/westbury_tile_3_1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/westbury_3_1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory checks-3.1 || status=1; \
+	$(MAKE) --no-print-directory views-3.1-manifest || status=1; \
+	exit $$status

@@ -1,4 +1,4 @@
-# Picture of the cells that an ECO added
+# Picture of the cells that a change added
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,6 +21,12 @@ set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
 set margin [expr {5.0 * $dbu}]
 set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
     { expr {$value / double($dbu)} }]
+
+# Show the whole die instead where the cells are spread over it
+if {[info exists ::env(PICTURE_DIE)] && $::env(PICTURE_DIE)} {
+    set die [$block getDieArea]
+    set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+}
 puts "[llength $boxes] cells in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
 
 # Show the cells without wires, fill and pins, and highlight the new ones

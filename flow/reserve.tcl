@@ -1,28 +1,14 @@
 # Setup reserve of the control paths
 
-# Match cells by pattern; a pattern that starts with ! takes cells out again
-proc control_cells {patterns} {
-    set found [dict create]
-    foreach pattern $patterns {
-        if {[string index $pattern 0] eq "!"} continue
-        foreach cell [get_cells -quiet $pattern] { dict set found [get_full_name $cell] $cell }
-    }
-    foreach pattern $patterns {
-        if {[string index $pattern 0] ne "!"} continue
-        foreach name [dict keys $found [string range $pattern 1 end]] { dict unset found $name }
-    }
-    dict values $found
-}
+source [file dirname [info script]]/../checks/control_classes.tcl
 
 # Return each control class's endpoint pins, clock pins left out
 proc control_endpoints {kind} {
     global control_classes
     set classes [dict create]
     dict for {name patterns} [dict get $control_classes $kind] {
-        set cells [control_cells $patterns]
-        if {![llength $cells]} { error "control class $name matches no cell" }
         set pins {}
-        foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        foreach pin [get_pins -of_objects [control_class_cells $patterns] -filter "direction == input"] {
             if {![sta::is_clock $pin]} { lappend pins $pin }
         }
         dict set classes $name $pins

@@ -8,17 +8,7 @@ source [file dirname [info script]]/westbury_3_0.tcl
 set spare_gates {INVx1 INVx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1}
 set spare_flop SDFHx1
 set spare_grid {0 3}
-set spare_pitch 24.0
+set spare_pitch 23.0
 set spare_search_radius 9.0
 set spare_port_flops {cfg_clk 20 6.0 8.0}
 
-# Control paths
-set control_classes {
-    top {
-        "feeder" {u_feeder.*}
-        "queue and output control" {u_queue.count* u_queue.write_ptr* u_queue.read_ptr* u_output.*
-                                     !u_output.g_queue* !u_output.attr_data* !u_output.bank_wd*}
-        "register port" {u_regs.*}
-    }
-}
-set control_reserve 45

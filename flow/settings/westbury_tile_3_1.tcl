@@ -8,15 +8,6 @@ set spare_flop SDFHx1
 set spare_grid {3 6}
 set spare_search_radius 4.0
 
-# Control paths
-set control_classes {
-    tile {
-        "group state" {u_groups.*}
-        "divide sequencing" {u_divide.phase* u_divide.frame* u_divide.issue_* u_divide.kill_value*}
-    }
-}
-set control_reserve 45
-
 # Clock tree
 # After closure, cells that keep this much setup slack are sized down until cells and taps fill this share of
 # the core, which leaves room for the hold cells of the next stages within the 61% that the tile may reach.
