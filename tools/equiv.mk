@@ -93,12 +93,14 @@ define equiv_final_run
 	  || { tail -3 $(2)/run.log; echo "[equiv] $(1): see $(2)/run.log"; exit 1; }
 endef
 
-# equiv-final proves the current release, 3.0: its tile and top against release 1.1's RTL. equiv-final-2.0
+# equiv-final proves the current release, 3.1: its tile and top with their spare cells against release 1.1's RTL.
+# equiv-final-3.0 proves release 3.0 the same way. equiv-final-2.0
 # proves release 2.0 (release 1.0's tile and the compact top), equiv-final-1.1 release 1.1 (the tile, the
 # revised top, and release 1.0's top against the revised RTL), and equiv-final-1.0 release 1.0's two levels.
-.PHONY: equiv-final equiv-final-2.0 equiv-final-1.1 equiv-final-1.0 equiv-final-tile equiv-final-top equiv-final-bad \
-	equiv-2.0 equiv-tile-3.0 equiv-3.0
-equiv-final: equiv-tile-3.0 equiv-3.0
+.PHONY: equiv-final equiv-final-3.0 equiv-final-2.0 equiv-final-1.1 equiv-final-1.0 equiv-final-tile equiv-final-top \
+	equiv-final-bad equiv-2.0 equiv-tile-3.0 equiv-3.0 equiv-tile-3.1 equiv-3.1
+equiv-final: equiv-tile-3.1 equiv-3.1
+equiv-final-3.0: equiv-tile-3.0 equiv-3.0
 equiv-final-2.0: equiv-final-tile equiv-2.0
 equiv-final-1.1: equiv-final-tile equiv-rev equiv-rev-start
 equiv-final-1.0: equiv-final-tile equiv-final-top
@@ -178,3 +180,14 @@ equiv-3.0: rev-sources
 	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury_3_0,$(BUILD)/westbury_3_0/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
 	$(call equiv_final_run,westbury_3_0,$(EQUIV_FINAL)/westbury_3_0,EQUIVALENT)
 	@echo "[equiv] release 3.0's routed top equals its RTL"
+
+# Release 3.1: release 3.0 with spare cells, which feed no output that the proof compares
+equiv-tile-3.1: rev-sources
+	$(call equiv_final_inputs,westbury_tile,$(EQUIV_FINAL)/westbury_tile_3_1,$(BUILD)/westbury_tile_3_1/final/final.odb,$(addprefix $(REV_SRC)/,$(westbury_tile_FILES)),$(REV_SRC)/rtl)
+	$(call equiv_final_run,westbury_tile_3_1,$(EQUIV_FINAL)/westbury_tile_3_1,EQUIVALENT)
+	@echo "[equiv] release 3.1's routed tile equals its RTL"
+
+equiv-3.1: rev-sources
+	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury_3_1,$(BUILD)/westbury_3_1/final/final.odb,$(REV_FILES),$(REV_INCLUDES))
+	$(call equiv_final_run,westbury_3_1,$(EQUIV_FINAL)/westbury_3_1,EQUIVALENT)
+	@echo "[equiv] release 3.1's routed top equals its RTL"
