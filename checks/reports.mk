@@ -114,3 +114,26 @@ reports-bad:
 	$(call reports_bad_case,references_missing,REFERENCE_LEVEL=tile REFERENCE_OUT=$(REPORTS_TILE) \
 	  REFERENCE_LAYOUT=$(REPORTS_BAD) REFERENCE_CORNER=SS REFERENCE_REPORT=$(REPORTS_BAD)/references_missing.tsv, \
 	  checks/budget_references.tcl,$(references_line))
+
+# Cost of a one-gate fix from the nearest spare group at each control class's worst end, at SS
+# The bad case times release 3.0's tile, which has no spare groups and so no insertion list.
+SPARE_FIX_DIR := $(REPORTS_DIR)/spare_fix
+spare_fix_line := FAIL spare fix: $(westbury_tile_3_0_DIR)/spares.tsv is missing
+
+.PHONY: report-spare-fix report-spare-fix-bad
+
+report-spare-fix:
+	$(call reports_session,$(westbury_tile_$(REPORTS_RELEASE)_ENV) SPARE_FIX_OUT=$(SPARE_FIX_DIR), \
+	  checks/spare_fix.tcl,spare_fix/tile)
+	$(call reports_session,$(westbury_$(REPORTS_RELEASE)_ENV) SPARE_FIX_OUT=$(SPARE_FIX_DIR), \
+	  checks/spare_fix.tcl,spare_fix/top)
+	@cat $(SPARE_FIX_DIR)/tile.txt $(SPARE_FIX_DIR)/top.txt
+
+report-spare-fix-bad:
+	@mkdir -p $(SPARE_FIX_DIR)/bad
+	@echo "[case] no_list"
+	@if $(westbury_tile_3_0_ENV) SPARE_FIX_OUT=$(SPARE_FIX_DIR)/bad $(REPORTS_STA) checks/spare_fix.tcl \
+	    > $(SPARE_FIX_DIR)/bad/no_list.log 2>&1; then echo "[case] no_list passed a level without spares"; exit 1; fi
+	@grep -qxF -- "$(spare_fix_line)" $(SPARE_FIX_DIR)/bad/no_list.log || \
+	  { tail -3 $(SPARE_FIX_DIR)/bad/no_list.log; echo "[case] no_list lacks: $(spare_fix_line)"; exit 1; }
+	@echo "[case] no_list failed as expected: $(spare_fix_line)"
