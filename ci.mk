@@ -27,10 +27,10 @@ ci: ci-tools
 	$(call ci_step,1,model unit tests,ci-model)
 	$(call ci_step,2,fma32 testbench,ci-fma32)
 	$(call ci_step,3,sign-off of the sources,ci-signoff)
-	$(call ci_step,4,release 3.0's tile flow to the scan stitch and its gate,ci-gate)
-	$(call ci_step,5,equivalence of release 3.0's stitched tile,ci-equiv)
-	$(call ci_step,6,early sign-off of both levels of release 3.0,ci-early)
-	$(call ci_step,7,floorplan checks of release 3.0's tile and top,ci-floorplan)
+	$(call ci_step,4,release 3.1's tile flow to the scan stitch and its gate,ci-gate)
+	$(call ci_step,5,equivalence of release 3.1's stitched tile,ci-equiv)
+	$(call ci_step,6,early sign-off of both levels of release 3.1,ci-early)
+	$(call ci_step,7,floorplan and spare checks of release 3.1,ci-floorplan)
 	@echo; echo "==== summary"
 	@total=0; failed=0; \
 	  while IFS='|' read -r step result seconds; do \
@@ -81,24 +81,24 @@ done; \
 exit $$failed
 endef
 
-# Release 1.0's top with release 1.0's bench, and both levels of release 3.0 with release 1.1's sources
-# Releases 1.1 and 2.0 read the same RTL and bench as release 3.0 (build/westbury_1_1/src), and release 1.0's
-# tile the same tile RTL as release 3.0's, so their source checks would only repeat these at 888 ps.
-ci-signoff: rev-sources design-3.0
+# Release 1.0's top with release 1.0's bench, and both levels of release 3.1 with release 1.1's sources
+# Releases 1.1, 2.0 and 3.0 read the same RTL and bench as release 3.1 (build/westbury_1_1/src), and release
+# 1.0's tile the same tile RTL as release 3.1's, so their source checks would only repeat these.
+ci-signoff: rev-sources design-3.1
 	@mkdir -p $(CI_LOGS)
 	@runs=; \
 	  $(call signoff_start,ci_top,signoff/westbury.toml --only $(CI_SIGNOFF_CHECKS)) \
-	  $(call signoff_start,ci_tile_3_0,signoff/westbury_tile_3_0.toml --only $(CI_SIGNOFF_CHECKS)) \
-	  $(call signoff_start,ci_westbury_3_0,signoff/westbury_3_0.toml --only $(CI_SIGNOFF_CHECKS)) \
+	  $(call signoff_start,ci_tile_3_1,signoff/westbury_tile_3_1.toml --only $(CI_SIGNOFF_CHECKS)) \
+	  $(call signoff_start,ci_westbury_3_1,signoff/westbury_3_1.toml --only $(CI_SIGNOFF_CHECKS)) \
 	  $(signoff_judge)
 
 ci-gate: flow-gate-tile check-flow-gate-bad
 
-# Gate on the stitched tile of release 3.0
-flow-gate-tile: $(BUILD)/westbury_tile_3_0/5_scan_stitch.odb
-	@echo "[gate] $(BUILD)/westbury_tile_3_0/5_scan_stitch.odb"
-	@$(westbury_tile_3_0_ENV) $(PNR) checks/flow_gate.tcl > $(BUILD)/westbury_tile_3_0/logs/flow_gate.log 2>&1; status=$$?; \
-	  grep -E '^(ok|FAIL|flow gate|  )' $(BUILD)/westbury_tile_3_0/logs/flow_gate.log; exit $$status
+# Gate on the stitched tile of release 3.1
+flow-gate-tile: $(BUILD)/westbury_tile_3_1/5_scan_stitch.odb
+	@echo "[gate] $(BUILD)/westbury_tile_3_1/5_scan_stitch.odb"
+	@$(westbury_tile_3_1_ENV) $(PNR) checks/flow_gate.tcl > $(BUILD)/westbury_tile_3_1/logs/flow_gate.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|flow gate|  )' $(BUILD)/westbury_tile_3_1/logs/flow_gate.log; exit $$status
 
 # The gate must pass the good case and fail each bad one with the lines of its .expected file.
 # A case takes good.def or good.sdc where it has no file of its own.
@@ -128,16 +128,17 @@ check-flow-gate-bad:
 	[ $$failed -eq 0 ] && echo "[case] the gate failed every bad case as expected"
 
 ci-equiv:
-	$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_LEVEL=westbury_tile_3_0
+	$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_LEVEL=westbury_tile_3_1
 
-ci-early: design-3.0 place-tile-3.0 views-tile-3.0 place-3.0
+ci-early: design-3.1 place-tile-3.1 views-tile-3.1 place-3.1
 	@mkdir -p $(CI_LOGS)
 	@runs=; \
-	  $(call signoff_start,ci_tile_3_0_early,signoff/westbury_tile_3_0.toml --early $(BUILD)/westbury_tile_3_0/6_place.def) \
-	  $(call signoff_start,ci_westbury_3_0_early,signoff/westbury_3_0.toml --early $(BUILD)/westbury_3_0/6_place.def) \
+	  $(call signoff_start,ci_tile_3_1_early,signoff/westbury_tile_3_1.toml --early $(BUILD)/westbury_tile_3_1/6_place.def) \
+	  $(call signoff_start,ci_westbury_3_1_early,signoff/westbury_3_1.toml --early $(BUILD)/westbury_3_1/6_place.def) \
 	  $(signoff_judge)
 
-ci-floorplan: check-floorplan-tile-3.0 check-floorplan-bad check-floorplan-3.0 check-floorplan-3.0-bad
+# The floorplan checks, and the spares of both placed layouts against their insertion lists, each with bad copies
+ci-floorplan: check-floorplan-tile-3.1 check-floorplan-bad check-floorplan-3.1 check-spares-placed-3.1
 
 # Bench built with one attribute pipeline
 ONE_PIPE_RUNS := workload mixed sizes minimum

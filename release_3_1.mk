@@ -133,15 +133,26 @@ spares-3.1:
 	$(MAKE) --no-print-directory check-spares LEVEL=westbury_tile_3_1 DEF=$(S)/final/final.def
 	$(MAKE) --no-print-directory check-spares LEVEL=westbury_3_1 DEF=$(U)/final/final.def TOP=1 LEF=$(S)/views/westbury_tile.lef
 
+# The spares of both placed layouts, which a lost, moved, resized or loaded spare must fail
+.PHONY: check-floorplan-tile-3.1 check-floorplan-3.1 check-spares-placed-3.1
+check-floorplan-tile-3.1: $(S)/floorplan_check.txt
+check-floorplan-3.1: synth-3.1 $(U)/floorplan_check.txt
+
+check-spares-placed-3.1: place-tile-3.1 views-tile-3.1 place-3.1
+	$(MAKE) --no-print-directory check-spares check-spares-bad LEVEL=westbury_tile_3_1 DEF=$(S)/6_place.def
+	$(MAKE) --no-print-directory check-spares check-spares-bad LEVEL=westbury_3_1 DEF=$(U)/6_place.def TOP=1 \
+	  LEF=$(S)/views/westbury_tile.lef
+
 # Tables of the spare groups for the integration notes, generated from the final layouts
 spare-tables: spares-3.1
 	@mkdir -p doc/spares
 	cp $(S)/spares_groups.rst doc/spares/westbury_tile_3_1.rst
 	cp $(U)/spares_groups.rst doc/spares/westbury_3_1.rst
 
-# Settling time, flat timing by class, budget references and control reserve of release 3.1
+# Settling time, flat timing by class, budget references, control reserve and the cost of a spare fix, release 3.1
 reports-3.1:
-	$(MAKE) --no-print-directory report-settling report-flat-classes report-references report-control REPORTS_RELEASE=3_1
+	$(MAKE) --no-print-directory report-settling report-flat-classes report-references report-control report-spare-fix \
+	  REPORTS_RELEASE=3_1
 
 # The project's checks on release 3.1, flat timing at 800 ps, and the spare comparison
 checks-3.1: rev-sources
