@@ -817,6 +817,119 @@ dominate, so the new tile tree moves every flat port budget. Power rises
 about 11% with the clock. The register port's synchronizers have 800 ps
 instead of 888 ps to settle, which is not measured.
 
+Release 3.1 spare cells
+-----------------------
+
+Release 3.1 is release 3.0 with spare cells in its base layers, so that
+a functional fix found late can be made in metal alone. The function
+(release 1.1's sources), the clock, the outlines, the pins and their
+order and every limit stay as in release 3.0. Its levels are
+``westbury_tile_3_1`` (module ``westbury_tile``, eight instances) and
+``westbury_3_1`` (module ``westbury``), with release 3.0's constraints.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds two ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1``, one
+``SDFHx1`` scan flop and its own ``TIEHIx1`` and ``TIELOx1``, all SLVT.
+The cells abut in one row, 5.292 um long, and take 1.429 um2. A
+metal-only change can't swap a threshold or resize a cell, so the gates
+are the fastest flavour at the smallest drive that the flow allows
+(``BUFx2`` is the smallest buffer outside the barred ``xp`` sizes).
+Inputs of ``NAND2`` and ``AOI22`` are tied high and the others low, so
+that every idle output rests at a defined level. No gate output drives a
+net.
+
+The flop's ``D`` is on the group's tie-low, its ``SE`` on ``scan_en``,
+its ``SI`` and ``QN`` on its level's scan chain and its ``CLK`` on an
+ungated leaf of the tree. A new register in a later change then needs
+only ``D`` and ``QN`` rewired, and scan shift tests the flop like any
+other. Because ``SDFH`` has only ``QN``, a reused flop takes one of its
+group's inverters.
+
+Instances are named ``spare_<group>_<kind>_<n>`` and placed FIXED after
+the floorplan and the scan swap, before global placement
+(``flow/spares.tcl``). Gates, tie cells and tie nets are kept from every
+repair from then on. The flops are kept from it once the chains and the
+clock tree have connected them (``flow/cts_3_1.tcl``), and the size-down
+and leakage recovery passes leave every ``spare_*`` cell alone by name.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's core is 50.22 x 100.44 um, so 3 columns by 6 rows of groups
+stand 16.74 um apart both ways, and no point of a row is more than
+16.74 um (Manhattan) from a group's centre. The 18 groups take
+25.7 um2, 0.85% of the tile's cell area.
+
+The top's groups stand in three rows at 1/6, 1/2 and 5/6 of the strip's
+height, in columns 23 um apart. The columns are counted from the middle
+of the gap between the output SRAMs, so one column runs between them.
+Each group takes the free run of sites nearest its grid point, clear of
+the SRAM halos and the taps, within 9 um. Three points in the output
+SRAMs have no room within that distance and are left out, so the top
+has 53 groups. Columns 23 um apart and rows 18.4 um apart leave at most
+11.5 + 9.2, about 21 um, to a group where the grid is whole. Where the
+SRAMs cut it, the farthest points are 29.0 um from a group, in the
+1.8 um band of rows above the coefficient SRAMs, and 33.8 um, in the
+3.7 um strip east of the second output SRAM, which holds no logic
+(``make spares-3.1``). Two further spare flops on
+``cfg_clk``, with their own tie-low, stand near the register port's
+flops at (6, 8) um and are stitched into chain 20. The top's spares take
+76.5 um2, 2.4% of its own cell area.
+
+Tile area
+~~~~~~~~~
+
+Release 3.0's tile holds 3,059.7 um2 of cells and taps (60.7%), and the
+project's band stops at 61%, 3,076.8 um2. The spares alone would take
+the tile to 3,085.4 um2, 61.2%. After the clock tree, cells that keep at
+least 60 ps of setup slack are therefore sized down one drive step, in
+groups taken back when the worst slack falls under 10 ps or a control
+class under its floor, until cells and taps fill 60.40% of the core.
+That leaves 0.6 point (about 30 um2) for the hold cells of the hold
+stage and the ECO, which took 28.7 um2 in release 3.0.
+
+Reserve for a metal fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the nearest group up to 16.7 um away, a one-gate fix adds about
+3 fF of wire each way and an x1 gate, about 40 ps at SS with OCV. That is
+more than the 15 to 20 ps that release 3.0 left in the FMA stages, so a
+fix inside the FMA datapath needs new base layers. Metal fixes are
+planned for the control logic instead, where release 3.1 aims at 45 ps
+of setup at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - level
+     - ends at
+   * - group state
+     - tile
+     - ``u_groups.*``
+   * - divide sequencing
+     - tile
+     - ``u_divide.phase*``, ``frame*``, ``issue_*``, ``kill_value*``
+   * - feeder
+     - top
+     - ``u_feeder.*``
+   * - queue and output control
+     - top
+     - ``u_queue.count*``, ``write_ptr*``, ``read_ptr*``, and
+       ``u_output.*`` apart from its data stores
+   * - register port
+     - top
+     - ``u_regs.*``
+
+The classes are defined once, in ``checks/control_classes.tcl``, for
+the flow and the reports. Leakage recovery and the size-down pass take
+no class under 45 ps, nor under what it kept before the pass where that
+is less. The reserve that each class keeps is reported from sign-off's
+timing (``make report-control``).
+
 Size
 ----
 
