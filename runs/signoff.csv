@@ -55,6 +55,20 @@ westbury_3_0,setup_slack_ns,0.029623
 westbury_3_0,synth_cells,12725
 westbury_3_0,timed_endpoints,30858
 westbury_3_0,wire_length_um,190510
+westbury_3_1,bench_pixels_per_kclock,500
+westbury_3_1,cell_area_um2,3165.78
+westbury_3_1,core_area_um2,23394.8
+westbury_3_1,die_area_um2,69107
+westbury_3_1,excepted_endpoints,11314
+westbury_3_1,exceptions,5
+westbury_3_1,hold_slack_ns,0.00699
+westbury_3_1,max_delays_ns,5.8
+westbury_3_1,period_ns,0.8
+westbury_3_1,power_mw,151.672
+westbury_3_1,setup_slack_ns,0.045166
+westbury_3_1,synth_cells,12735
+westbury_3_1,timed_endpoints,31023
+westbury_3_1,wire_length_um,194999
 westbury_tile,bench_pixels_per_kclock,500
 westbury_tile,cell_area_um2,3021.24
 westbury_tile,core_area_um2,5044.1
@@ -81,3 +95,16 @@ westbury_tile_3_0,setup_slack_ns,0.01177
 westbury_tile_3_0,synth_cells,19776
 westbury_tile_3_0,timed_endpoints,16163
 westbury_tile_3_0,wire_length_um,89166.5
+westbury_tile_3_1,bench_pixels_per_kclock,500
+westbury_tile_3_1,cell_area_um2,3040.57
+westbury_tile_3_1,core_area_um2,5044.1
+westbury_tile_3_1,die_area_um2,5125.74
+westbury_tile_3_1,excepted_endpoints,0
+westbury_tile_3_1,exceptions,1
+westbury_tile_3_1,hold_slack_ns,0.008127
+westbury_tile_3_1,period_ns,0.8
+westbury_tile_3_1,power_mw,11.6412
+westbury_tile_3_1,setup_slack_ns,0.012312
+westbury_tile_3_1,synth_cells,19776
+westbury_tile_3_1,timed_endpoints,16217
+westbury_tile_3_1,wire_length_um,88926.8
