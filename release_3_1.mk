@@ -126,7 +126,7 @@ views-3.1-timing: views-3.1-collect
 # timing views change with the spares
 views-3.1-manifest: views-3.1-timing views-tile-3.0 views-3.0
 	$(call compare_views,$(U_HANDOFF),3.1,3_0,runs/manifests/release_3_0_westbury_tile.tsv,$(G)/views/westbury_tile.lef,\
-	  runs/manifests/release_3_0_westbury.tsv,$(H)/views/westbury.lef,changed|same)
+	  runs/manifests/release_3_0_westbury.tsv,$(H)/views/westbury.lef,changed)
 
 # The spares of both final layouts against their insertion lists
 spares-3.1:
@@ -172,3 +172,9 @@ signoff: final-tile-3.0 final-3.0 design-3.1 gds-tile-3.1 views-tile-3.1 gds-3.1
 	$(MAKE) --no-print-directory checks-3.1 || status=1; \
 	$(MAKE) --no-print-directory views-3.1-manifest || status=1; \
 	exit $$status
+
+# Leakage of each level's own cells at TT and SS, release 3.0's and release 3.1's
+.PHONY: report-leakage-3.1
+report-leakage-3.1:
+	$(MAKE) --no-print-directory report-leakage-3.0 LEAKAGE_RUNS="westbury_tile_3_0:westbury_tile: \
+	  westbury_3_0:westbury:$(G)/views westbury_tile_3_1:westbury_tile: westbury_3_1:westbury:$(S)/views"
