@@ -99,7 +99,12 @@ views-3.1: synth-3.1 $(addprefix $(U)/views/westbury,.lef _slow.lib _typical.lib
 
 # Picture of the routed top with its spare groups, committed under doc/images
 .PHONY: picture-3.1
-picture-3.1: doc/images/westbury_3_1.png
+picture-3.1: doc/images/westbury_3_1.png doc/images/westbury_tile_3_1.png
+
+doc/images/westbury_tile_3_1.png: $(S)/final/final.def flow/eco_picture.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,westbury_tile_3_1,picture,PICTURE_LEFS= PICTURE_DEF=$< PICTURE_CELLS='spare_*' \
+	  PICTURE_DIE=1 PICTURE_OUT=$@ PICTURE_RESOLUTION=0.15 $(DRAW_GUI) flow/eco_picture.tcl)
 
 doc/images/westbury_3_1.png: $(U)/final/final.def flow/eco_picture.tcl
 	@mkdir -p $(@D)
