@@ -313,6 +313,90 @@ in ``runs/grade_3_0.rst``.
    * - D9
      - Suspected: the register port synchronizers' settling time at
        1.25 GHz is not evaluated.
-     - open
-     - Stated in the integration notes as not measured.
-     - none run; ``doc/integration.rst``, section Release 3.0
+     - minor
+     - Release 3.1 measures it from sign-off's timing at SS; no failure
+       rate is computed, because the kit gives no metastability
+       constants.
+     - ``make report-settling``: 632.5 ps left on ``cfg_clk`` to ``clk``
+       and 4,786.5 ps on ``clk`` to ``cfg_clk`` in release 3.0
+       (``doc/integration.rst``, section Release 3.1, for release
+       3.1's figures)
+
+Release 3.1 review
+------------------
+
+The plan of release 3.1 (``doc/plan.rst``, section Release 3.1 spare
+cells) was reviewed against budgets, limits and mode changes. Runs p1,
+q1 and q2 are recorded in ``runs/spares_3_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - E1
+     - The spare flop can't be kept from every repair and still be
+       stitched and put on the tree, since the stitch and the tree
+       builder must connect it. A free flop with no timing path is the
+       first that recovery or a size-down pass would take, and a check
+       at placement would not see a later change.
+     - serious
+     - Gates, tie cells and tie nets are kept from repair from insertion
+       on, the flops once the tree has connected them
+       (``flow/cts_3_1.tcl``), and the size-down and leakage recovery
+       passes skip every ``spare_*`` cell by name. ``checks/spares.py``
+       compares every spare's master, place and connections in the final
+       DEF with the insertion list, in ``make signoff``.
+     - ``make spares-3.1``: 234 tile and 692 top spares as inserted;
+       ``check-spares-bad`` fails a moved, a resized, a loaded and a
+       lost spare on both placed and final layouts (CI step 7 on the
+       placed ones)
+   * - E2
+     - "Every spare input tied and no output driving a net" contradicts a
+       stitched flop, whose ``QN`` drives the chain and whose ``SI``,
+       ``SE`` and ``CLK`` are live; a tied ``SE`` would make every bit
+       shifted through it a constant.
+     - serious
+     - The flop's connections are stated exactly (``D`` on the group's
+       tie-low, ``SE`` on ``scan_en``, ``SI`` and ``QN`` on the chain,
+       ``CLK`` on an ungated leaf) and checked as such; "tied and
+       unloaded" is for gates only. A reused flop takes one of its
+       group's inverters.
+     - ``make spares-3.1`` checks each pin's role, the ``CLK`` traced to
+       its clock port through buffers and inverters only; ``make
+       checks-3.1`` shifts through every chain with the spare flops in it
+   * - E3
+     - A one-gate metal fix 16.7 um from its group costs about 42 ps at
+       SS with x1 cells, more than the 15 to 20 ps left in the FMA
+       stages.
+     - serious
+     - x1 SLVT spare gates; metal fixes planned for the control logic,
+       where recovery and size-down keep 45 ps; each class's reserve and
+       the cost of a one-gate fix reported, and the hand-off notes say
+       that an FMA datapath fix needs new base layers.
+     - ``make report-control`` and ``make report-spare-fix``: one-gate
+       fixes cost 9.2 to 36.1 ps on the control classes and 41.8 ps on
+       the divide FMA's stage 1, which then fails by 33.3 ps
+       (``doc/integration.rst``, section Release 3.1)
+   * - E4
+     - Keeping spares out of the deskew lanes and the column between the
+       output SRAMs leaves points there 26 to 52 um from a group, in the
+       block's tightest FF hold region.
+     - minor
+     - Columns of groups are anchored on the gap between the output
+       SRAMs, and the grid runs through the lanes.
+     - ``make spares-3.1``: 3 groups between the output SRAMs, and 24,
+       18, 9, 6, 3, 3 and 1 within the extents of deskew lanes 0 to 6
+   * - E5
+     - With every spare flop on ``clk``, a state bit added to the
+       register port's ``cfg_clk`` side would move a sink between trees
+       and sit on a ``clk`` chain.
+     - minor
+     - Two spare flops on ``cfg_clk`` near ``u_regs``, stitched into
+       chain 20.
+     - ``make spares-3.1`` checks both on ``cfg_clk`` and on chain 20,
+       which holds 79 flops (release 3.0: 77)

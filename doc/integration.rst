@@ -19,7 +19,376 @@ e3, which is w9 after a functional ECO of the register port (see
 `Release 1.1`_). Release 2.0 is release 1.1's function on a smaller top,
 run c8 (see `Release 2.0`_). Every figure below names the run that made
 it, and figures of the top are release 1.0's unless those sections change
-them. Release 3.0 is release 2.0 at 800 ps (see `Release 3.0`_).
+them. Release 3.0 is release 2.0 at 800 ps (see `Release 3.0`_), and
+release 3.1 is release 3.0 with spare cells for metal-only changes (see
+`Release 3.1`_).
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in its base layers, so that
+a functional fix found late can be made in metal alone. Its tile (run
+p1) and top (run q2) keep release 3.0's outlines, pins, pin order and
+ports, its clocks, constraints, function, register map and protocol.
+``make signoff`` collects its views in ``build/views_westbury_3_1/``.
+The LEF files and pin lists equal release 3.0's. The netlists, GDS,
+Liberty, SPEF and the hand-off SDC of every mode and corner change, and
+each SDC timed alone gives sign-off's worst setup and hold at SS and FF
+to within 0.001 ps (``make views-3.1-manifest``).
+
+What you change from release 3.0:
+
+- Every view but the footprint, as above.
+- The scan chains' lengths and the polarity at ``scan_out`` (see `Scan
+  chains of release 3.1`_), because every spare flop sits on a chain.
+- Nothing else: the register map, protocol, resets and clocks stay.
+
+.. list-table:: Figures of release 3.1 (runs p1 and q2)
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.1
+   * - setup and hold slack at sign-off, tile
+     - +11.8, +8.1 ps
+     - +12.3, +8.1 ps
+   * - setup and hold slack at sign-off, top
+     - +29.6, +7.1 ps
+     - +45.2, +7.0 ps
+   * - flat timing with eight tiles, SS: setup, hold
+     - +15.5, +19.8 ps
+     - +12.3, +7.3 ps
+   * - flat timing with eight tiles, FF: setup, hold
+     - +187.1, +3.9 ps
+     - +205.8, +1.5 ps
+   * - clock insertion across the hierarchy, SS and FF
+     - 318.3, 187.6 ps
+     - 337.4, 196.0 ps
+   * - clock skew across the hierarchy, SS and FF
+     - 37.6, 28.5 ps
+     - 61.3, 33.0 ps
+   * - difference of the mean ``clk`` arrival at neighbouring tiles,
+       SS and FF
+     - 3.1, 3.0 ps
+     - 4.8, 3.4 ps
+   * - static IR drop, worst rail, tile and top
+     - 0.272%, 0.994%
+     - 0.336%, 0.993%
+   * - power at TT on the workload, tile and top
+     - 11.74, 152.1 mW
+     - 11.64, 151.7 mW
+   * - leakage of the tile at TT and SS
+     - 25.4, 198.0 uW
+     - 28.4, 215.6 uW
+   * - SLVT share of cells, tile and top (spares included)
+     - 5.8%, 4.5%
+     - 8.0%, 7.9%
+
+The skew across the hierarchy grew because the strip's latest register
+(``u_store.g_stage[0].data[63]``, 337.4 ps at SS) now sits 61.3 ps after
+the earliest tile register, within the 100 ps limit. The worst flat hold
+at FF, +1.5 ps, is a ``quad_y1`` input into the quad queue, timed from
+the chip-wide mean arrival; sign-off's own top timing gives that path
++7.0 ps.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds the cells below, all SLVT, abutting in one row (the
+order of the table from west to east), 5.292 um long. The tile has 18
+groups on a 3 by 6 grid, 16.74 um apart, and no point of a row is more
+than 16.74 um (Manhattan) from a group's centre. The top has 53 groups
+in three rows along the strip, in columns 23 um apart counted from the
+gap between the output SRAMs, and a further pair of flops on
+``cfg_clk``. Three groups stand between the output SRAMs and at least
+one within the extent of each deskew lane. Row points of the top lie at
+most 29.0 um from a group where a group fits (above the coefficient
+SRAMs), and 33.8 um in the 3.7 um strip east of the second output SRAM,
+which holds no logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - what it offers a fix
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's constant levels; every idle gate input is on one of
+       them (``NAND2`` and ``AOI22`` high, the others low)
+   * - ``INVx1``
+     - 2
+     - an inversion, or the inverter that a reused flop needs
+   * - ``BUFx2``
+     - 1
+     - a buffer, to split a net or add delay on a hold path
+   * - ``NAND2x1``
+     - 2
+     - a 2-input NAND, or an AND with an inverter
+   * - ``NOR2x1``
+     - 2
+     - a 2-input NOR, or an OR with an inverter
+   * - ``AOI22x1``
+     - 1
+     - AND-OR-invert of two pairs, a 2:1 select with one inverter
+   * - ``OAI22x1``
+     - 1
+     - OR-AND-invert of two pairs
+   * - ``XOR2x1``
+     - 1
+     - a compare or parity bit
+   * - ``SDFHx1``
+     - 1
+     - a register bit, already on its level's scan chain and clock
+
+Instances are named ``spare_<group>_<cell>_<n>`` (for example
+``spare_g07_nand2_1``), the two ``cfg_clk`` flops
+``spare_cfg_sdfh_0`` and ``spare_cfg_sdfh_1``, and the tie nets
+``spare_<group>_high`` and ``spare_<group>_low``. Every spare is FIXED.
+The groups and their centres are listed in the generated tables
+``doc/spares/westbury_tile_3_1.rst`` and ``doc/spares/westbury_3_1.rst``
+(``make spare-tables``), and pictured in ``doc/images/westbury_3_1.png``
+and ``doc/images/westbury_tile_3_1.png``.
+
+A spare flop is connected as follows. To reuse it, rewire ``D`` and take
+``QN`` through one of the group's inverters where the true value is
+needed; leave ``SE``, ``SI`` and ``CLK`` as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - connection
+   * - ``D``
+     - the group's ``TIELOx1``
+   * - ``SE``
+     - ``scan_en``, through its buffers
+   * - ``SI``, ``QN``
+     - the scan chain, between two other flops or a scan port
+   * - ``CLK``
+     - an ungated leaf of ``clk``'s tree (of ``cfg_clk``'s for the two
+       ``spare_cfg`` flops)
+
+Setup reserve of the control logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix is planned for the control logic, where leakage
+recovery and the size-down pass keep 45 ps of setup at SS. The table
+gives each class's worst setup slack in sign-off's timing at SS (``make
+report-control``) and the cost of one worked fix: the nearest group's
+``NAND2x1`` put in front of the class's worst end, timed by the router's
+timer on global routing (``make report-spare-fix``). Wire delay is
+small because the detour's load shows in the driving cell's delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - level
+     - reserve
+     - worked fix: end, group, distance
+     - cost (NAND2 delay)
+     - largest fix it can take
+   * - group state
+     - tile
+     - 193.0 ps
+     - ``u_groups.b1_entry[5][1]``, g11, 5.7 um
+     - 15.0 ps (20.5 ps)
+     - several gates from the nearest group
+   * - divide sequencing
+     - tile
+     - 216.7 ps
+     - ``u_divide.issue_parity``, g10, 6.7 um
+     - 9.2 ps (11.0 ps)
+     - several gates from the nearest group
+   * - feeder
+     - top
+     - 109.2 ps
+     - ``u_feeder.chain_pos[13]``, g39, 21.1 um
+     - 36.1 ps (32.7 ps)
+     - two gates from a group within 21 um
+   * - queue and output control
+     - top
+     - 73.5 ps
+     - ``u_output.attr_valid``, g14, 8.7 um
+     - 26.5 ps (19.4 ps)
+     - two gates from the nearest group
+   * - register port
+     - top
+     - 45.2 ps
+     - ``u_regs.killed_pixels[31]``, g19, 3.4 um
+     - 36.1 ps (17.1 ps)
+     - one gate from the nearest group, with about 9 ps left
+   * - divide FMA, stage 1 (datapath)
+     - tile
+     - 21.8 ps at that end
+     - ``u_divide.u_fma.s1_partials[116]``, g17, 9.2 um
+     - 41.8 ps, which leaves -33.3 ps
+     - none
+
+Part of the cost at the feeder and the register port (about 13 ps) is
+the flop's setup time, which differs between the rising and the falling
+data that the inverting gate swaps. A fix inside an FMA datapath (every
+``u_divide.u_fma`` and ``u_attribute`` stage), where stages 1 to 4 of
+release 3.1 keep 15.8 to 34.6 ps (``make report-classes`` on run p1),
+can't close at 800 ps in metal alone and needs new base layers.
+
+Layers of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may rewire the metal and via layers: M1 to M6 with
+V1 to V5 in the tile, and M1 to M7 with V1 to V6 at the top, where M8
+and M9 carry only the power grid. It must keep every layer below M1
+(fins, active, gate, local interconnect and V0), the cells' own M1
+shapes, the power grid, the pins and the outline. Sign-off checks such
+a change with ``[frozen]``, ``start`` set to release 3.1's final DEF and
+``keep`` including ``base_layers``, ``pins``, ``pin_order`` and
+``outline``.
+
+Scan chains of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare flop is stitched by location like any other flop, so chain
+lengths grow, and a chain of odd length inverts its data at
+``scan_out``. Lengths and polarity below were traced through the final
+netlists by ``make checks-3.1`` (``checks/scan_shift.py``), which
+shifted a pattern through all 21 chains with no wrong bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - release 3.0 flops, ``scan_out``
+     - release 3.1 flops, ``scan_out``
+   * - 0 to 15 (two a tile)
+     - ``clk``
+     - 1,579, inverted
+     - 1,588, not inverted
+   * - 16 to 18
+     - ``clk``
+     - 1,296, not inverted
+     - 1,309, inverted
+   * - 19
+     - ``clk``
+     - 1,295, inverted
+     - 1,309, inverted
+   * - 20
+     - ``cfg_clk``
+     - 77, inverted
+     - 79, inverted
+
+Register port synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settling time of a two-flop synchronizer is the setup slack that
+sign-off's timing at SS leaves on the path from its first flop to its
+second (``make report-settling``). No failure rate is computed from it,
+because the kit gives no metastability constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - crossing
+     - period
+     - settling time, release 3.0
+     - settling time, release 3.1
+   * - ``u_regs.u_req_sync``
+     - ``cfg_clk`` to ``clk``
+     - 800 ps
+     - 632.5 ps
+     - 626.7 ps
+   * - ``u_regs.u_ack_sync``
+     - ``clk`` to ``cfg_clk``
+     - 5,000 ps
+     - 4,786.5 ps
+     - 4,764.4 ps
+
+Budget references of the layout ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout ECO counts each corner's port budgets from the register that
+``flow/budget_reference.tcl`` picks on the router's extraction. Sign-off
+picks its own, near the same mean arrival. Timed in sign-off's timing
+(``make report-references``), the two differ by at most 0.77 ps in
+release 3.1 and 0.91 ps in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock, corner
+     - ECO's reference
+     - sign-off's reference
+     - difference (3.1)
+     - difference (3.0)
+   * - tile, ``clk``, SS
+     - ``east_pos[19]``
+     - ``u_divide.row_2[44]``
+     - +0.36 ps
+     - -0.76 ps
+   * - tile, ``clk``, FF
+     - ``u_divide.e1_value[1][31]``
+     - ``east_data[46]``
+     - -0.46 ps
+     - -0.52 ps
+   * - top, ``clk``, SS
+     - ``u_queue.g_entry[7].data[59]``
+     - ``u_queue.g_entry[2].data[42]``
+     - +0.33 ps
+     - -0.91 ps
+   * - top, ``clk``, FF
+     - ``u_output.g_queue[1].data[237]``
+     - ``u_deskew.g_lane[2].g_stage[10].data[26]``
+     - -0.67 ps
+     - -0.74 ps
+   * - top, ``cfg_clk``, SS
+     - ``u_regs.cfg_wdata[27]``
+     - ``u_regs.cfg_wdata[27]``
+     - 0.00 ps
+     - -0.03 ps
+   * - top, ``cfg_clk``, FF
+     - ``u_regs.u_ack_sync.meta``
+     - ``u_regs.reg_rdata[3]``
+     - +0.77 ps
+     - +0.04 ps
+
+Flat hold by path class
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing with all eight tiles (``make report-flat-classes``) gives
+the worst hold of each path class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - hold at SS, 3.0 / 3.1
+     - hold at FF, 3.0 / 3.1
+   * - chain, tile to tile
+     - 176.8 / 175.2 ps
+     - 78.4 / 75.5 ps
+   * - tile result to deskew lane
+     - 24.0 / 22.1 ps
+     - 5.5 / 7.6 ps
+   * - strip internal
+     - 27.2 / 23.5 ps
+     - 7.5 / 7.1 ps
+   * - tile internal
+     - 21.8 / 21.5 ps
+     - 8.1 / 7.1 ps
+   * - from input ports
+     - 19.8 / 7.3 ps
+     - 3.9 / 1.5 ps
+   * - to output ports
+     - 78.7 / 103.2 ps
+     - 28.8 / 44.3 ps
+   * - to the SRAMs
+     - 92.0 / 62.9 ps
+     - 18.7 / 8.1 ps
+   * - from the SRAMs
+     - 134.9 / 156.6 ps
+     - 157.7 / 166.4 ps
 
 Release 3.0
 -----------

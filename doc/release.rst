@@ -1,6 +1,195 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in its base layers, so that
+a functional fix found late can be made in metal alone: 18 spare groups
+in each tile and 53 in the strip, with two more spare flops on
+``cfg_clk`` by the register port. A group holds x1 SLVT gates (two
+inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2),
+an ``SDFH`` scan flop and its own tie cells. The function (release 1.1's
+sources), the clock (800 ps at SS), the outlines, pins, pin order and
+ports, the constraints and every limit stay as in release 3.0. Spares
+are placed FIXED by the flow before global placement and kept from every
+repair, and a script compares each one with its insertion list in the
+final layouts (``doc/plan.rst``, section Release 3.1 spare cells;
+``runs/spares_3_1.rst``).
+
+``make signoff`` builds release 3.0's routed tile and top, which hold
+release 3.1's outlines and pins, then release 3.1's two levels. It signs
+both off with the release bars (``signoff/westbury_tile_3_1.toml``,
+``signoff/westbury_3_1.toml``), proves the routed netlists against
+release 1.1's RTL (``make equiv-final``), runs the project's checks, the
+spare comparison and the timing reports (``make checks-3.1``) and
+collects the views with a manifest against release 3.0's (``make
+views-3.1-manifest``). Release 3.0's own build is ``make signoff-3.0``.
+@RELEASE_RUN@
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - levels and settings of the release
+     - ``release_3_1.mk``, ``flow/settings/*_3_1.tcl``, with release
+       3.0's ``constraints/*_3_0.sdc``
+   * - stage scripts of the release
+     - ``flow/scan_swap_3_1.tcl`` and ``flow/spares.tcl`` (insertion),
+       ``flow/cts_3_1.tcl`` (size-down), ``flow/eco_3_1.tcl`` (leakage
+       recovery), ``flow/reserve.tcl``, ``checks/control_classes.tcl``
+   * - sign-off configurations, with the locked limits of release 3.1
+     - ``signoff/westbury_tile_3_1.toml``, ``signoff/westbury_3_1.toml``
+       and their ``.limits.toml``
+   * - spare comparison, reports and their make targets
+     - ``checks/spares.py``, ``checks/spares.mk``, ``checks/reports.mk``
+   * - records
+     - ``runs/spares_3_1.rst``, ``runs/release.rst``
+
+The figures come from runs p1 and q2 with their whole sign-off runs,
+``make checks-3.1`` and the reports named there. Where release 3.0's
+figure differs, it is given beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.0
+     - release 3.1
+   * - setup at SS, tile and top
+     - slack >= 0
+     - +11.8, +29.6 ps
+     - +12.3, +45.2 ps
+   * - hold at SS, TT and FF, tile and top
+     - slack >= 0
+     - +8.1, +7.1 ps
+     - +8.1, +7.0 ps
+   * - flat timing with eight tiles, SS
+     - slack >= 0
+     - setup +15.5 ps, hold +19.8 ps
+     - setup +12.3 ps, hold +7.3 ps
+   * - flat timing with eight tiles, FF
+     - slack >= 0
+     - setup +187.1 ps, hold +3.9 ps
+     - setup +205.8 ps, hold +1.5 ps
+   * - chain paths (896), setup at SS and hold at FF
+     - slack >= 0
+     - +381.6, +78.4 ps
+     - +398.3, +75.5 ps
+   * - clock insertion and skew across the hierarchy, SS
+     - 595 ps, 100 ps
+     - 318.3, 37.6 ps
+     - 337.4, 61.3 ps
+   * - SLVT share of cells, tile and top
+     - 28% at each level
+     - 5.8%, 4.5%
+     - 8.0%, 7.9% (spares 1.1% and 3.6% of the cells)
+   * - hold-buffer share of the cell area, tile and top
+     - 8%
+     - 0.93%, 2.54%
+     - 1.07%, 2.15%
+   * - tile utilization
+     - 60%, within 59 to 61%
+     - 60.7%
+     - 60.9%
+   * - static IR drop, tile and top
+     - 0.5%, 2.5%
+     - 0.272%, 0.994%
+     - 0.336%, 0.993%
+   * - outlines, pins and pin order
+     - release 3.0's
+     -
+     - same, sign-off ``frozen`` at both levels
+   * - power at TT on the workload, tile and top
+     -
+     - 11.74, 152.1 mW
+     - 11.64, 151.7 mW
+   * - leakage of the tile at TT and SS
+     -
+     - 25.4, 198.0 uW
+     - 28.4, 215.6 uW
+   * - scan chains, flops
+     -
+     - tile 1,579 each; top 1,296 to 1,295, 77
+     - tile 1,588 each; top 1,309 (16 to 19), 79 (20)
+   * - spares as inserted
+     - every one
+     -
+     - 234 tile and 692 top cells, ``make spares-3.1``
+   * - routed netlists equal to the RTL
+     - proof, no open point
+     - equivalent
+     - equivalent (tile 207, top 2,426 RTL compare points)
+   * - hand-off timing against sign-off
+     - 1 ps
+     - 0.000 ps
+     - 0.001 ps, one SDC for each mode and corner
+
+The tile's area, release 3.0 against release 3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - um2 (cells)
+     - release 3.0 (g4)
+     - release 3.1 (p1)
+   * - logic cells
+     - 2,999.0 (20,873)
+     - 2,982.5 (20,876)
+   * - spares
+     - 0
+     - 25.7 (234)
+   * - hold buffers
+     - 28.2 (328)
+     - 32.4 (404)
+   * - taps
+     - 32.6
+     - 32.6
+   * - cells and taps, of a 5,044.1 um2 core
+     - 3,059.7 (60.7%)
+     - 3,073.2 (60.9%)
+
+The size-down pass after the clock tree gave back 8.2 um2 from 512
+cells, and the logic cells end 16.5 um2 under release 3.0's, so that
+the spares and 4.2 um2 more of hold buffers fit within the band.
+
+What an integrator must change from release 3.0:
+
+- Every view but the footprint: the netlist, GDS, Liberty, SPEF and
+  hand-off SDC of both levels change. The LEF files and pin lists equal
+  release 3.0's, which ``make views-3.1-manifest`` checks.
+- The scan chains' lengths and their polarity at ``scan_out``
+  (``doc/integration.rst``, section Release 3.1).
+
+For the next metal-only change, ``doc/integration.rst`` (section Release
+3.1) lists where the groups stand, what each cell offers, the flops'
+connections, the reserve of each control class with the largest fix it
+can take, and the layers that the change may touch. A fix inside an FMA
+datapath can't close at 800 ps in metal alone and needs new base layers.
+
+Open in release 3.1, beside release 3.0's points:
+
+- The top's proof in ``make equiv-final`` leaves the spare cells out of
+  its copy of the netlist, with the chain nets that spare flops drove
+  held at 0; on the whole netlist the checker ended INCONCLUSIVE.
+  Sign-off's own proof passed on both whole netlists.
+- The register port keeps 45.2 ps at sign-off, just over the 45 ps
+  reserve (the router's timer reads 44.5 ps), so one gate from the
+  nearest group is the largest fix that it can take.
+- The top's row points lie up to 29.0 um from a group above the
+  coefficient SRAMs and 33.8 um in the strip east of the second output
+  SRAM, against about 20 um elsewhere.
+- Skew across the hierarchy rose from 37.6 to 61.3 ps at SS, and the
+  worst flat hold at FF fell from +3.9 to +1.5 ps (a ``quad_y1`` input).
+- The cost of a spare fix was timed at SS in mode ``func`` only, with
+  global-routing parasitics; hold after a fix and routability were not
+  checked.
+- The size-down pass and leakage recovery judge the control classes with
+  the router's timer, which reads some complex cells (AO332, OA332) up to
+  15 ps slower than sign-off's.
+
 Release 3.0
 -----------
 

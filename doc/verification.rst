@@ -461,3 +461,46 @@ layouts are covered by:
 
 Mutant survivors are release 1.1's (top 11, 26 and 105), and the tile's
 1 and 30, since the RTL and bench are the same.
+
+Release 3.1
+-----------
+
+Release 3.1 runs release 3.0's RTL, model, bench and constraints on
+layouts with spare cells. Its new layouts are covered by:
+
+- sign-off of ``signoff/westbury_tile_3_1.toml`` on run p1 and
+  ``signoff/westbury_3_1.toml`` on run q2 (SIGNOFF PASS, 28 and 30
+  checks with ``--record``, ``runs/spares_3_1.rst``), with ``[frozen]``
+  holding the outline, pins and pin order (and the top's ports) to
+  release 3.0's routed layouts. Sign-off's own proof passed on both full
+  netlists, spares included, with the scan ``[[inserted]]`` entry of
+  release 3.0 and no entry for the spares;
+- ``make equiv-final``: the routed tile against the patched tile files
+  (EQUIVALENT, 207 RTL compare points, 0 open) and the routed top against
+  the patched RTL with the tiles and SRAMs as boxes (EQUIVALENT, 2,426
+  RTL compare points, 0 open). Both take synthesis's stages as hints,
+  which the checker follows but does not believe. On the whole routed
+  netlists the checker found no relation between the registers, because
+  the spare flops have no partner, and ended INCONCLUSIVE. The tile then
+  proved with the hints. The top's copy of the netlist leaves the 692
+  spare cells out and holds the 48 chain nets that spare flops drove at
+  0. With ``scan_en`` held at 0 those nets reach only unselected scan
+  inputs, which the spare comparison checks;
+- ``make spares-3.1``: every spare's master, place, orientation, FIXED
+  status and connections in both final layouts against the insertion
+  lists, and ``check-spares-bad``, which must fail a moved, a resized, a
+  loaded and a lost spare (run on the placed and the final layouts, and
+  in CI on the placed ones);
+- ``make checks-3.1``: flat timing with all eight tiles at SS and FF
+  with every chain path, cell mix, tile array, four-state simulation and
+  scan shift through the 21 chains, 55 spare flops of the top and 18 of
+  each tile among them, and the timing reports (settling time, flat
+  hold by class, budget references, control reserve, the cost of a
+  spare fix);
+- the bad cases of the reports (``make reports-bad``,
+  ``report-spare-fix-bad``), each failing with its expected line.
+
+Sign-off's structure check reports no constant output at the spare
+flops, since each ``QN`` follows ``SI`` in shift, and an ``[[allow]]``
+that names them fails as matching no finding, so none is listed. Mutant
+survivors are release 3.0's, since the RTL and bench are the same.

@@ -467,6 +467,36 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3097
      - ``grade_3_0.rst``
+   * - p1
+     - tile, release 3.1
+     - whole sign-off, PASS
+     - +12.3
+     - 0
+     - +8.1
+     - 1
+     - 0
+     - 3041
+     - ``spares_3_1.rst``
+   * - q1
+     - top, release 3.1
+     - GDS and views
+     - +16.0 (router)
+     - 0
+     - +8.6 (router)
+     - not recorded
+     - 0
+     - not recorded
+     - ``spares_3_1.rst``
+   * - q2
+     - top, release 3.1
+     - whole sign-off, PASS
+     - +45.2
+     - 0
+     - +7.0
+     - 2
+     - 0
+     - 3166
+     - ``spares_3_1.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run
@@ -482,6 +512,11 @@ Runs g1 to g4 and h1 to h3 build release 3.0's tile and top at 800 ps
 on commits ``c99d986`` to ``d71e709`` (``grade_3_0.rst``). Run g3 was
 judged at placement only. The WNS of every other run is sign-off's at
 800 ps, from a run with ``--only timing,frozen`` or a whole one.
+
+Runs p1, q1 and q2 build release 3.1's tile and top with spare groups on
+commits ``b0b7bd4`` and ``a977e42`` on 4 threads (``spares_3_1.rst``).
+Run q1 was stopped before its sign-off ended; its figures are the
+router's own timing of the extracted layout.
 
 Runs e1 to e3 are release 1.1's functional ECO on r2's top
 (``eco_1_1.rst``). The ECO routes only the touched nets incrementally
