@@ -66,6 +66,24 @@ power 151.7 mW. Setup is 15.6 ps above release 3.0's h3, whose worst
 path was ``u_regs.groups``; the placement of the register port changed
 with the groups near it, and the gain was not traced further.
 
+Spare comparison
+----------------
+
+``make spares-3.1`` passed on both final layouts (``PASS spares
+westbury_tile_3_1: 18 groups, 234 cells``, ``PASS spares westbury_3_1:
+54 groups, 692 cells``, the register port's pair counted as a group).
+Run by hand on bad copies of the final DEFs (``make check-spares-bad``),
+it failed each one with the line of its spare, for example at the top::
+
+   FAIL spares: spare_g00_inv_0 placed at 6642 9180 FS, listed at 6102 9180 FS
+   FAIL spares: spare_g00_nand2_0 master NAND2x2_ASAP7_75t_SL, listed NAND2x1_ASAP7_75t_SL
+   FAIL spares: spare_g00_nand2_0 Y open: net _03504_ has 2 other pins, such as port scan_out[18]
+   FAIL spares: spare_g00_inv_0 is not in the DEF
+
+The loaded copy wires the spare's output onto the first net that a
+non-spare output drives, which at both levels is a scan chain's last
+net. CI runs the same four copies on the placed layouts.
+
 Structure check and the spare flops
 -----------------------------------
 
