@@ -25,7 +25,13 @@ release 1.1's RTL (``make equiv-final``), runs the project's checks, the
 spare comparison and the timing reports (``make checks-3.1``) and
 collects the views with a manifest against release 3.0's (``make
 views-3.1-manifest``). Release 3.0's own build is ``make signoff-3.0``.
-@RELEASE_RUN@
+The release run (r12, ``runs/release.rst``) is ``make signoff
+THREADS=4`` on a fresh clone of commit ``e354a7f``. It gave SIGNOFF PASS
+with the release bars for ``westbury_tile_3_1`` (29 checks, record 15
+of 15) and ``westbury_3_1`` (31 checks, record 16 of 16), proved both
+routed netlists, passed every project check and the spare comparison,
+and collected the views, in 104 min 34 s beside other builds. Its
+layouts are runs p1 and q2.
 
 .. list-table::
    :header-rows: 1

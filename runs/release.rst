@@ -1,10 +1,11 @@
-Release runs (r1 to r11)
+Release runs (r1 to r13)
 ========================
 
 Runs r1 and r2 are release 1.0's, r3 is release 1.1's, r4 and r5 are
-release 2.0's and r8 is release 3.0's (see the sections at the end).
-Runs r6 and r7 rebuild releases 1.1 and 1.0 from release 2.0's sources,
-and r9 to r11 rebuild releases 2.0, 1.1 and 1.0 from release 3.0's.
+release 2.0's, r8 is release 3.0's and r12 release 3.1's (see the
+sections at the end). Runs r6 and r7 rebuild releases 1.1 and 1.0 from
+release 2.0's sources, r9 to r11 rebuild releases 2.0, 1.1 and 1.0 from
+release 3.0's, and r13 rebuilds release 3.0 from release 3.1's.
 
 The release run is ``make signoff THREADS=8`` on a fresh clone with an
 empty ``build/`` (a link to a new folder under ``/var/cache``) and the
@@ -452,3 +453,80 @@ CI on a fresh clone of ``f743633`` with an empty ``HOME`` and 4 threads
 passed 7 of 7 steps in 19 min 50 s, beside r8 and r9. Each sign-off run
 of step 3 (release 1.0's top, release 3.0's tile and top) passed
 ``lock`` against the locked limits and bench beside the clone.
+
+Release 3.1 (r12, commit ``e354a7f``)
+-------------------------------------
+
+``make signoff THREADS=4`` on a fresh clone of ``e354a7f`` with an empty
+``build/`` and the locked limits beside the clone took 104 min 34 s,
+beside r13, r14 and CI. It built release 3.0's routed tile and top for
+the ``[frozen]`` starts, then release 3.1's tile and top, and passed
+every step::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS westbury_tile_3_1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury_3_1: 31 passed; not applicable: antenna, rebuilt, faults
+   [equiv] westbury_tile_3_1: EQUIVALENT (exit 0), compare points 207 of the RTL and 12911 of the netlist, 0 box pins, 0 open, 5 s, peak 631 MB
+   [equiv]   cut out 692 spare cells, 48 chain nets held at 0
+   [equiv] westbury_3_1: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 10 s, peak 552 MB
+   PASS flat timing SS: setup 12.3 ps, hold 7.3 ps, chain setup 398.3 ps, chain hold 175.2 ps, insertion 337.4 ps, skew 61.3 ps, neighbour skew 4.8 ps
+   PASS flat timing FF: setup 205.8 ps, hold 1.5 ps, chain setup 591.3 ps, chain hold 75.5 ps, insertion 196.0 ps, skew 33.0 ps, neighbour skew 3.4 ps
+   PASS cell mix: tile SLVT 8.0%, hold 1.07%, utilization 60.9%; top SLVT 7.9%, hold 2.15%
+   PASS scan shift westbury: 21 chains, 3654 bits
+   PASS spares westbury_tile_3_1: 18 groups, 234 cells
+   PASS spares westbury_3_1: 54 groups, 692 cells
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.001 ps
+   PASS footprint: size and pins equal
+   [release 3.1] footprints and pins as release 3.0's, netlists, GDS, Liberty and SPEF changed, SDC changed
+
+The timing reports of ``make checks-3.1`` (settling, flat classes,
+references, control reserve, spare fix) passed with the figures of
+``runs/spares_3_1.rst``. Every figure equals runs p1 and q2, and the 32
+hand-off views of both levels equal those of the build that made p1 and
+q2, date stamps aside. Their digests are committed as
+``manifests/release_3_1_westbury.tsv`` and
+``manifests/release_3_1_westbury_tile.tsv``.
+
+Release 3.0 on release 3.1's sources (r13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last flow change (``e354a7f``; the flow files that release 3.0
+reads last changed in ``506954d``), ``make signoff-3.0 THREADS=4`` ran
+once on a fresh clone of ``506954d`` with its own empty ``build/``, side
+by side with r12 and CI. It took 102 min 48 s and passed every step::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS westbury_tile_3_0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS westbury_3_0: 31 passed; not applicable: antenna, rebuilt, faults
+   [equiv] westbury_tile_3_0: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 18 s, peak 471 MB
+   [equiv] westbury_3_0: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 15 s, peak 395 MB
+   PASS flat timing SS: setup 15.5 ps, hold 19.8 ps, chain setup 381.6 ps, chain hold 176.8 ps, insertion 318.3 ps, skew 37.6 ps, neighbour skew 3.1 ps
+   PASS flat timing FF: setup 187.1 ps, hold 3.9 ps, chain setup 586.6 ps, chain hold 78.4 ps, insertion 187.6 ps, skew 28.5 ps, neighbour skew 3.0 ps
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.000 ps
+   [release 3.0] footprints and pins as release 2.0's, netlists, GDS, Liberty and SPEF changed, SDC new
+
+All 32 hand-off views (16 of each level) equal r8's digests in
+``manifests/release_3_0_westbury.tsv`` and
+``manifests/release_3_0_westbury_tile.tsv``, date stamps aside.
+
+Releases 2.0, 1.1 and 1.0 were not run again. Of the files that they
+read, only the Makefile's level macro (a scan-swap script variable whose
+default is the old script, so every stage names the same files) and
+``tools/equiv.mk`` (a netlist script variable whose default is the old
+script) changed. In the working build, ``make gds-tile views-tile gds-2.0
+views-2.0`` rebuilt none of their stages after these changes.
+
+CI on a fresh clone of ``e354a7f`` with an empty ``HOME`` and 4 threads
+passed 7 of 7 steps in 19 min 54 s, beside r12 and r13. Each sign-off
+run of steps 3 and 6 (release 1.0's top, release 3.1's tile and top)
+passed ``lock``::
+
+   1 model unit tests                                   PASS     11 s
+   2 fma32 testbench                                    PASS      4 s
+   3 sign-off of the sources                            PASS    699 s
+   4 release 3.1's tile flow to the scan stitch and its gate PASS     28 s
+   5 equivalence of release 3.1's stitched tile         PASS     30 s
+   6 early sign-off of both levels of release 3.1       PASS    374 s
+   7 floorplan and spare checks of release 3.1          PASS     42 s

@@ -27,7 +27,14 @@ function, clock, outlines, pins and limits are release 3.0's. The
 figures below come from runs p1 (tile) and q2 (top) of
 `runs/spares_3_1.rst`, built by commit `a977e42` and every later commit,
 with their whole sign-off runs recorded in `runs/signoff.csv` (commit
-`afb6707`). @RELEASE_RUN@
+`afb6707`). `make signoff` on a fresh clone of `e354a7f` (release run r12,
+`runs/release.rst`) built release 3.0's layouts and both levels of
+release 3.1, gave SIGNOFF PASS with the release bars for
+`westbury_tile_3_1` (29 checks) and `westbury_3_1`
+(31 checks), proved both routed netlists, passed every project check and
+the spare comparison and collected the views, in 104 min 34 s on 4
+threads beside other builds, with the figures below. Later commits add
+documents, records, pictures and the tile's picture target only.
 
 Closed in release 3.1:
 
@@ -98,7 +105,7 @@ release 3.0's figure (runs g4 and h3) differs, it is in parentheses.
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
 | scan shift through every chain | | 2 chains of 1,588 | 21 chains, pass | `check-scan` |
 | power at TT on the workload | | 11.64 mW (11.74) | 151.7 mW (152.1, estimate) | sign-off `power` |
-| CI time | about 20 minutes | | @CI@ | `.ci/run` |
+| CI time | about 20 minutes | | 19 min 54 s, 7 of 7 steps, on a fresh clone of `e354a7f`, 4 threads, beside r12 (19 min 50 s for release 3.0) | `.ci/run` |
 
 Building and testing
 --------------------
