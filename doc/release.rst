@@ -24,7 +24,10 @@ both off with the release bars (``signoff/westbury_tile_3_1.toml``,
 release 1.1's RTL (``make equiv-final``), runs the project's checks, the
 spare comparison and the timing reports (``make checks-3.1``) and
 collects the views with a manifest against release 3.0's (``make
-views-3.1-manifest``). Release 3.0's own build is ``make signoff-3.0``.
+views-3.1-manifest``). Release 3.0's own build is ``make signoff-3.0``;
+after the last flow change it ran on a fresh clone (r14) with every view
+equal to release run r8's. Releases 2.0, 1.1 and 1.0 read no changed
+stage script, setting or check, and were not run again.
 The release run (r12, ``runs/release.rst``) is ``make signoff
 THREADS=4`` on a fresh clone of commit ``e354a7f``. It gave SIGNOFF PASS
 with the release bars for ``westbury_tile_3_1`` (29 checks, record 15

@@ -1,11 +1,11 @@
-Release runs (r1 to r13)
+Release runs (r1 to r14)
 ========================
 
 Runs r1 and r2 are release 1.0's, r3 is release 1.1's, r4 and r5 are
 release 2.0's, r8 is release 3.0's and r12 release 3.1's (see the
 sections at the end). Runs r6 and r7 rebuild releases 1.1 and 1.0 from
 release 2.0's sources, r9 to r11 rebuild releases 2.0, 1.1 and 1.0 from
-release 3.0's, and r13 rebuilds release 3.0 from release 3.1's.
+release 3.0's, and r13 and r14 rebuild release 3.0 from release 3.1's.
 
 The release run is ``make signoff THREADS=8`` on a fresh clone with an
 empty ``build/`` (a link to a new folder under ``/var/cache``) and the
@@ -488,26 +488,29 @@ q2, date stamps aside. Their digests are committed as
 ``manifests/release_3_1_westbury.tsv`` and
 ``manifests/release_3_1_westbury_tile.tsv``.
 
-Release 3.0 on release 3.1's sources (r13)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 3.0 on release 3.1's sources (r13, r14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the last flow change (``e354a7f``; the flow files that release 3.0
-reads last changed in ``506954d``), ``make signoff-3.0 THREADS=4`` ran
-once on a fresh clone of ``506954d`` with its own empty ``build/``, side
-by side with r12 and CI. It took 102 min 48 s and passed every step::
+``make signoff-3.0 THREADS=4`` ran on a fresh clone of ``506954d`` (r13),
+after release 3.0's make file, stage scripts and checks had last changed,
+and again on a fresh clone of ``094c23a`` (r14), after the last flow
+change of all (``e354a7f``, which also changed the proof targets'
+netlist step in ``tools/equiv.mk``). Each had its own empty ``build/``
+and ran side by side with r12. r13 took 102 min 48 s and r14 101 min
+49 s, and both passed every step with the same lines; r14's::
 
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS westbury_tile_3_0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS westbury_3_0: 31 passed; not applicable: antenna, rebuilt, faults
-   [equiv] westbury_tile_3_0: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 18 s, peak 471 MB
-   [equiv] westbury_3_0: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 15 s, peak 395 MB
+   [equiv] westbury_tile_3_0: EQUIVALENT (exit 0), compare points 207 of the RTL and 12839 of the netlist, 0 box pins, 0 open, 18 s, peak 463 MB
+   [equiv] westbury_3_0: EQUIVALENT (exit 0), compare points 2426 of the RTL and 23466 of the netlist, 1876 box pins, 0 open, 21 s, peak 386 MB
    PASS flat timing SS: setup 15.5 ps, hold 19.8 ps, chain setup 381.6 ps, chain hold 176.8 ps, insertion 318.3 ps, skew 37.6 ps, neighbour skew 3.1 ps
    PASS flat timing FF: setup 187.1 ps, hold 3.9 ps, chain setup 586.6 ps, chain hold 78.4 ps, insertion 187.6 ps, skew 28.5 ps, neighbour skew 3.0 ps
    PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.000 ps
    [release 3.0] footprints and pins as release 2.0's, netlists, GDS, Liberty and SPEF changed, SDC new
 
-All 32 hand-off views (16 of each level) equal r8's digests in
+In both runs all 32 hand-off views (16 of each level) equal r8's digests in
 ``manifests/release_3_0_westbury.tsv`` and
 ``manifests/release_3_0_westbury_tile.tsv``, date stamps aside.
 

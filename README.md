@@ -69,7 +69,11 @@ Open and noted:
   to the SRAMs, against about 20 um elsewhere.
 - Skew across the hierarchy is 61.3 ps (37.6 in release 3.0), and the
   worst flat hold at FF +1.5 ps.
-- Release 3.0 is `make signoff-3.0`. @OLD_RELEASES@
+- Release 3.0 is `make signoff-3.0`. After the last flow change it ran
+  on a fresh clone of `094c23a` (r14), gave SIGNOFF PASS with its
+  recorded figures, and all 32 hand-off views equalled release run r8's.
+  Releases 2.0, 1.1 and 1.0 were not run again, because no stage script,
+  setting or check that they read changed (`runs/release.rst`).
 - Mutants that survive the bench: tile 1 and 30, top 11, 26 and 105
   (`doc/verification.rst`).
 
