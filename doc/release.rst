@@ -182,7 +182,7 @@ Open in release 3.1, beside release 3.0's points:
 
 - The top's proof in ``make equiv-final`` leaves the spare cells out of
   its copy of the netlist, with the chain nets that spare flops drove
-  held at 0; on the whole netlist the checker ended INCONCLUSIVE.
+  held at 0; on the whole netlist the proof stayed undecided.
   Sign-off's own proof passed on both whole netlists.
 - The register port keeps 45.2 ps at sign-off, just over the 45 ps
   reserve (the router's timer reads 44.5 ps), so one gate from the

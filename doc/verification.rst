@@ -480,9 +480,8 @@ layouts with spare cells. Its new layouts are covered by:
   the patched RTL with the tiles and SRAMs as boxes (EQUIVALENT, 2,426
   RTL compare points, 0 open). Both take synthesis's stages as hints,
   which the checker follows but does not believe. On the whole routed
-  netlists the checker found no relation between the registers, because
-  the spare flops have no partner, and ended INCONCLUSIVE. The tile then
-  proved with the hints. The top's copy of the netlist leaves the 692
+  netlists both proofs stayed undecided, because the spare flops pair
+  with no register of the RTL. The tile then proved with the hints. The top's copy of the netlist leaves the 692
   spare cells out and holds the 48 chain nets that spare flops drove at
   0. With ``scan_en`` held at 0 those nets reach only unselected scan
   inputs, which the spare comparison checks;

@@ -60,9 +60,9 @@ Closed in release 3.1:
 Open and noted:
 
 - The top's proof in `make equiv-final` leaves the spare cells out of its
-  copy of the netlist, because on the whole netlist the checker found no
-  relation between the registers; sign-off's own proof passed on both
-  whole netlists.
+  copy of the netlist, because on the whole netlist the proof stayed
+  undecided, the spare flops pairing with no register of the RTL;
+  sign-off's own proof passed on both whole netlists.
 - The register port keeps 45.2 ps, so one gate is the largest fix it can
   take; a fix inside an FMA datapath needs new base layers.
 - The top's farthest row points are 29.0 and 33.8 um from a group, next
