@@ -1365,7 +1365,7 @@ module westbury_tb;
       if (reg_ack !== 1'b0) fail("reg_ack not 0 while cfg_rst_n is low");
     end
     cfg_rst_n = 1'b1;
-    reg_wait_ack(1, ACK_RISE_MAX, "read KILLED_PIXELS held over cfg_rst_n");
+    reg_wait_ack(ACK_RISE_MIN, ACK_RISE_MAX, "read KILLED_PIXELS held over cfg_rst_n");
     if (reg_rdata !== 32'h0BAD_F00D)
       fail($sformatf("regs: held read over cfg_rst_n returned %08h", reg_rdata));
     reg_drop("read KILLED_PIXELS held over cfg_rst_n");
