@@ -46,9 +46,11 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
-# Repair setup at SS and hold at both corners in one pass, so that neither spends the other's slack
+# Repair setup at SS and hold at both corners in one pass, so that neither spends the other's slack. A level
+# may set a setup margin, which is 0 ps otherwise.
+if {![info exists eco_setup_margin]} { set eco_setup_margin 0 }
 set block [ord::get_db_block]
-if {$setup < 0 || $hold < $eco_hold_margin} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     # Record each net's pins and each cell's place, to find the wires that the repair makes stale
     set pins_before [dict create]
     foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
@@ -56,7 +58,7 @@ if {$setup < 0 || $hold < $eco_hold_margin} {
     foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 
     global_route -start_incremental
-    if {$setup < 0} { repair_timing -setup -setup_margin 0 -skip_pin_swap }
+    if {$setup < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap }
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 {*}$hold_repair_options
     set_dont_use $hold_cells

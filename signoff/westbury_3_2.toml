@@ -32,7 +32,7 @@ report = "build/signoff/westbury_tile_3_1/report.json"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_req", "u_regs.ack_flag"]
-reason = "the register port's request and acknowledge each cross through a two-flop synchronizer"
+reason = "the register port's request and acknowledge each cross through a two-flop synchronizer; cfg_rst_n clears the acknowledge's two stages, and rst_n leaves the request's alone so that a request held through it is made afterwards"
 
 [[crossing]]
 scheme = "qualified"
@@ -44,7 +44,7 @@ reason = "the access fields are held from the request until the acknowledge, and
 scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.reg_rdata"]
-reason = "read data is held while the acknowledge crosses, and reg_rdata loads only on the synchronized acknowledge"
+reason = "read_data loads only at an access and is held until the next one, which waits for the acknowledge to cross back and reg_req to fall; reg_rdata loads on the synchronized acknowledge while the request that it answers is up. cfg_rst_n drops the request and clears both stages of the acknowledge synchronizer, and the clk side drops its acknowledge within four clk cycles, before the first cfg_clk edge after the reset, so no acknowledge sent before the reset answers a later request"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -95,39 +95,8 @@ name = "*"
 driver = "BUFx8_ASAP7_75t_R"
 load_ff = 10
 
-# Release 3.2 changes release 3.1's routed top in metal only
+# Release 3.2.1 is laid out again, as a drop-in for release 3.2, whose ports, pins and outline are release 3.1's
 [frozen]
 start = "build/westbury_3_1/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = [
-    "_04456_",
-    "_04459_",
-    "_04872_",
-    "_04874_",
-    "_11782_",
-    "_11788_",
-    "_11790_",
-    "_11853_",
-    "_13236_",
-    "_13238_",
-    "_13240_",
-    "net1576",
-    "net1764",
-    "net5676",
-    "revision_a4_a5",
-    "revision_a6_a7",
-    "revision_high_n",
-    "revision_hold1",
-    "revision_hold4",
-    "revision_hold5",
-    "revision_hold5_n",
-    "revision_low_n",
-    "revision_select",
-    "revision_select_n",
-    "spare_g00_high",
-    "spare_g00_low",
-    "spare_g19_high",
-    "spare_g19_low",
-]
-reason = "release 3.2 adds the revision register to release 3.1 with its spare cells, rewired and routed in metal; the excepted nets are the ten new nets, the nets that the used spares and the three read_data last stages join or leave, and the four tie nets that lose spare inputs, exactly as eco/westbury_3_2/changes.tsv lists them"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.2.1 replaces release 3.2, a metal-only change on release 3.1's routed top that kept its ports, pins, pin order and outline; an integrator keeps that footprint and those pin places"

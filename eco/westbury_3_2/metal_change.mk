@@ -1,4 +1,6 @@
 # Release 3.2: release 3.1's routed top with a revision register made from its spare cells in metal only
+# The Makefile no longer includes this file, because release 3.2.1 lays the top out again under the same level.
+# It ran as release_3_2.mk at commit b843f40, where make signoff builds release 3.2.
 
 R32 := westbury_3_2
 R32_PATCHES := eco/$(R32)
