@@ -8,7 +8,7 @@
  
      // Snapshot the head, its C a clock later, then its issue conditions.
      // The head changes at most once in a frame, so the snapshot is
-@@ -130,9 +131,31 @@
+@@ -130,9 +131,32 @@
      assign discard = (phase == 4'd0) & discard_ok;
      assign plane = group_issue | (planes_active & ((phase == 4'd1) | (phase == 4'd2)));
      assign plane_slot_now = group_issue ? head_slot_q : plane_slot;
@@ -16,23 +16,24 @@
 +    assign component = ~plane & ~discard & (eligible != 3'd0) & pipe_free;
      assign component_last = component_row == flight_last[0];
  
-+    // With one attribute pipeline, a component row's second pass enters
-+    // the tile's pipeline FMA_STAGES clocks after the row. A component row
-+    // is read neither in the clock after another one nor FMA_STAGES clocks
-+    // after one, so it never meets a second pass and a group takes
-+    // max(12, 2C + 2) clocks. Two pipelines take a row in every clock.
++    // With one attribute pipeline, a component row's second FMA takes the
++    // tile's pipeline FMA_STAGES (5) clocks after the row. Component rows are
++    // never read in consecutive clocks, and the first after a gap falls in an
++    // odd clock of the frame (3 after the planes, 5 when a group turns
++    // eligible), so any two lie an even number of clocks apart and none meets
++    // a second FMA. A group then takes max(12, 2C + 2) clocks.
 +    generate
 +        if (ATTR_PIPES == 1) begin : one_pipe
-+            reg [FMA_STAGES-1:0] component_history;
++            reg component_before;
 +
 +            always @(posedge clk) begin
 +                if (!rst_n)
-+                    component_history <= {FMA_STAGES{1'b0}};
++                    component_before <= 1'b0;
 +                else
-+                    component_history <= {component_history[FMA_STAGES-2:0], component};
++                    component_before <= component;
 +            end
 +
-+            assign pipe_free = ~component_history[0] & ~component_history[FMA_STAGES-1];
++            assign pipe_free = ~component_before;
 +        end else begin : two_pipes
 +            assign pipe_free = 1'b1;
 +        end
