@@ -95,8 +95,8 @@ define equiv_final_run
 	  || { tail -3 $(2)/run.log; echo "[equiv] $(1): see $(2)/run.log"; exit 1; }
 endef
 
-# equiv-final proves the current release, 3.2: release 3.1's tile against release 1.1's RTL and the changed top
-# against release 3.2's. equiv-final-3.1 proves release 3.1's tile and top with their spare cells against release
+# equiv-final proves the current release, 3.2.1: release 3.1's tile against release 1.1's RTL and the new top
+# against release 3.2.1's. equiv-final-3.1 proves release 3.1's tile and top with their spare cells against release
 # 1.1's RTL, and equiv-final-3.0 proves release 3.0 the same way. equiv-final-2.0
 # proves release 2.0 (release 1.0's tile and the compact top), equiv-final-1.1 release 1.1 (the tile, the
 # revised top, and release 1.0's top against the revised RTL), and equiv-final-1.0 release 1.0's two levels.
@@ -219,17 +219,17 @@ equiv-3.1: rev-sources
 	$(call equiv_final_run,westbury_3_1,$(EQUIV_FINAL)/westbury_3_1,EQUIVALENT)
 	@echo "[equiv] release 3.1's routed top equals its RTL"
 
-# Release 3.2: the changed top against the patched RTL, on the whole routed netlist with the used spares in the
-# logic and the unused ones left as they are, with synthesis's stages as hints
+# Release 3.2.1: the new top against its patched RTL, on the whole routed netlist with the unused spares left as they
+# are, with synthesis's stages as hints
 equiv-3.2: sources-3.2
 	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury_3_2,$(R32_DIR)/final/final.odb,$(R32_FILES),$(R32_INCLUDES))
 	$(call equiv_staged_hints,westbury_3_2,$(EQUIV_FINAL)/westbury_3_2)
 	$(call equiv_final_run,westbury_3_2,$(EQUIV_FINAL)/westbury_3_2,EQUIVALENT)
-	@echo "[equiv] release 3.2's routed top equals its RTL"
+	@echo "[equiv] release 3.2.1's routed top equals its RTL"
 
-# Release 3.1's routed top, which lacks the register, must differ from release 3.2's RTL
+# Release 3.1's routed top, which lacks the register and the mends, must differ from release 3.2.1's RTL
 equiv-3.2-start: sources-3.2
 	$(call equiv_final_inputs,westbury,$(EQUIV_FINAL)/westbury_3_2_start,$(U)/final/final.odb,$(R32_FILES),$(R32_INCLUDES))
 	$(call equiv_staged_hints,westbury_3_2,$(EQUIV_FINAL)/westbury_3_2_start)
-	$(call equiv_final_run,release 3.1 against the RTL of release 3.2,$(EQUIV_FINAL)/westbury_3_2_start,NOT-EQUIVALENT)
-	@echo "[equiv] the check refuted release 3.1's top against release 3.2's RTL, as expected"
+	$(call equiv_final_run,release 3.1 against the RTL of release 3.2.1,$(EQUIV_FINAL)/westbury_3_2_start,NOT-EQUIVALENT)
+	@echo "[equiv] the check refuted release 3.1's top against release 3.2.1's RTL, as expected"
