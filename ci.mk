@@ -19,7 +19,8 @@ define ci_step
 	  printf '%s|%s|%s\n' "$(1) $(2)" $$result $$seconds >> $(CI_LOGS)/steps.txt
 endef
 
-.PHONY: ci ci-tools ci-model ci-fma32 ci-signoff ci-gate ci-equiv ci-early ci-floorplan flow-gate-tile check-flow-gate-bad
+.PHONY: ci ci-tools ci-model ci-fma32 ci-signoff ci-gate ci-equiv ci-early ci-floorplan ci-pipes flow-gate-tile \
+	check-flow-gate-bad
 
 ci: ci-tools
 	@rm -rf $(CI_LOGS)
@@ -29,8 +30,9 @@ ci: ci-tools
 	$(call ci_step,3,sign-off of the sources,ci-signoff)
 	$(call ci_step,4,release 3.1's tile flow to the scan stitch and its gate,ci-gate)
 	$(call ci_step,5,equivalence of release 3.1's stitched tile,ci-equiv)
-	$(call ci_step,6,early sign-off of release 3.1's levels and release 3.2's top,ci-early)
-	$(call ci_step,7,floorplan and spare checks of release 3.1,ci-floorplan)
+	$(call ci_step,6,early sign-off of release 3.1's levels and release 3.2.1's top,ci-early)
+	$(call ci_step,7,floorplan and spare checks of releases 3.1 and 3.2.1,ci-floorplan)
+	$(call ci_step,8,release 3.2.1's feeder netlist and bench with one and two pipelines,ci-pipes)
 	@echo; echo "==== summary"
 	@total=0; failed=0; \
 	  while IFS='|' read -r step result seconds; do \
@@ -39,7 +41,7 @@ ci: ci-tools
 	    [ $$result = PASS ] || failed=$$(( failed + 1 )); \
 	  done < $(CI_LOGS)/steps.txt; \
 	  printf '  %-52s %-5s %5s s\n' total "" $$total; \
-	  echo "steps: $$(( 7 - failed )) passed, $$failed failed"; \
+	  echo "steps: $$(( 8 - failed )) passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]
 
 # Stop before the first step if a tool or the platform is missing
@@ -83,7 +85,7 @@ exit $$failed
 endef
 
 # Release 1.0's top with release 1.0's bench, both levels of release 3.1 with release 1.1's sources, and release
-# 3.2's top with its own patched sources
+# 3.2.1's top with its own patched sources
 # Releases 1.1, 2.0 and 3.0 read the same RTL and bench as release 3.1 (build/westbury_1_1/src), and release
 # 1.0's tile the same tile RTL as release 3.1's, so their source checks would only repeat these.
 ci-signoff: rev-sources design-3.1 design-3.2
@@ -133,17 +135,21 @@ check-flow-gate-bad:
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_LEVEL=westbury_tile_3_1
 
-# Release 3.2 has no placement of its own, so its top is judged on the patched RTL's synthesis
-ci-early: design-3.1 place-tile-3.1 views-tile-3.1 place-3.1 design-3.2 synth-3.2
+# Each top on its own placed layout, release 3.2.1's on release 3.1's routed tile
+ci-early: design-3.1 place-tile-3.1 views-tile-3.1 place-3.1 design-3.2 place-3.2
 	@mkdir -p $(CI_LOGS)
 	@runs=; \
 	  $(call signoff_start,ci_tile_3_1_early,signoff/westbury_tile_3_1.toml --early $(BUILD)/westbury_tile_3_1/6_place.def) \
 	  $(call signoff_start,ci_westbury_3_1_early,signoff/westbury_3_1.toml --early $(BUILD)/westbury_3_1/6_place.def) \
-	  $(call signoff_start,ci_westbury_3_2_early,signoff/westbury_3_2.toml --early $(BUILD)/westbury_3_2/synth/synth.v) \
+	  $(call signoff_start,ci_westbury_3_2_early,signoff/westbury_3_2.toml --early $(BUILD)/westbury_3_2/6_place.def) \
 	  $(signoff_judge)
 
-# The floorplan checks, and the spares of both placed layouts against their insertion lists, each with bad copies
-ci-floorplan: check-floorplan-tile-3.1 check-floorplan-bad check-floorplan-3.1 check-spares-placed-3.1
+# The floorplan checks, and the spares of the placed layouts against their insertion lists, each with bad copies
+ci-floorplan: check-floorplan-tile-3.1 check-floorplan-bad check-floorplan-3.1 check-spares-placed-3.1 \
+	check-floorplan-3.2 check-spares-placed-3.2
+
+# The two-pipeline netlist with and without the one-pipeline change, and the bench in both configurations
+ci-pipes: check-feeder-3.2 test-pipes-3.2
 
 # Bench built with one attribute pipeline
 ONE_PIPE_RUNS := workload mixed sizes minimum

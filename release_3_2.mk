@@ -214,9 +214,9 @@ signoff: final-tile-3.0 final-3.0 design-3.1 gds-tile-3.1 views-tile-3.1 gds-3.1
 
 # Picture of the routed top with its spare groups, committed under doc/images
 .PHONY: picture-3.2
-picture-3.2: doc/images/westbury_3_2.png
+picture-3.2: doc/images/westbury_3_2_1.png
 
-doc/images/westbury_3_2.png: $(R32_DIR)/final/final.def flow/eco_picture.tcl
+doc/images/westbury_3_2_1.png: $(R32_DIR)/final/final.def flow/eco_picture.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,$(R32),picture,PICTURE_LEFS="$(westbury_3_2_LEFS)" PICTURE_DEF=$< PICTURE_CELLS='spare_*' \
 	  PICTURE_DIE=1 PICTURE_OUT=$@ PICTURE_RESOLUTION=0.45 $(DRAW_GUI) flow/eco_picture.tcl)
