@@ -198,7 +198,7 @@ checks-3.2: sources-3.2
 # Tables of the top's spare groups for the integration notes
 spare-tables-3.2: spares-3.2
 	@mkdir -p doc/spares
-	cp $(R32_DIR)/spares_groups.rst doc/spares/westbury_3_2.rst
+	cp $(R32_DIR)/spares_groups.rst doc/spares/westbury_3_2_1.rst
 
 # Release 3.2.1: build release 3.0's routed tile and top, release 3.1's tile and top on them, then the new top on
 # release 3.1's tile; sign off release 3.1's tile and the new top with the release bars, prove the routed netlists,

@@ -103,9 +103,12 @@ run, assertion or layout run that covers the case. Bench runs are the
      - With one attribute pipeline and a four-stage FMA, each second FMA
        lands on a later component's first FMA.
      - minor
-     - Five-stage FMA puts the second FMA on an odd offset; components
-       go out only on even clocks with one pipeline.
-     - bench built with one pipeline (``make test-one-pipe``)
+     - Five-stage FMA puts the second FMA on an odd offset. With one
+       pipeline, component rows never go out in consecutive clocks and
+       always start on an odd clock of the frame, so any two are an even
+       number of clocks apart.
+     - bench built with one pipeline (``make test-one-pipe``, ``make
+       test-pipes-3.2``), and the attribute engine's assertion
    * - R13
      - A fixed schedule collides across groups unless all twelve
        operations take distinct slots modulo 12, and plane operands must

@@ -22,7 +22,70 @@ it, and figures of the top are release 1.0's unless those sections change
 them. Release 3.0 is release 2.0 at 800 ps (see `Release 3.0`_), and
 release 3.1 is release 3.0 with spare cells for metal-only changes (see
 `Release 3.1`_). Release 3.2 is release 3.1 with a read-only revision
-register made from those spares in metal only (see `Release 3.2`_).
+register made from those spares in metal only (see `Release 3.2`_), and
+release 3.2.1 is release 3.2's function with two faults mended, laid out
+again (see `Release 3.2.1`_).
+
+Release 3.2.1
+-------------
+
+Release 3.2.1 is a drop-in for release 3.2: the same ports, pins, pin
+order, outline, clocks, constraints, register map and ``REVISION`` value
+(0x00000032), on release 3.1's tile. Its top is laid out again from
+synthesis with release 3.1's flow and spare groups, so every cell of the
+top may differ from release 3.2's.
+
+What you change from release 3.2:
+
+- The top's netlist, GDS, SPEF, Liberty and hand-off SDC. The LEF and the
+  pin list are the same files, and so is every view of the tile (``make
+  views-3.2-manifest``, against release run r18's digests).
+- Nothing in a driver. ``cfg_rst_n`` now behaves as ``doc/interface.rst``
+  states for every pulse length and phase (`Resets`_), so a driver needs
+  no longer pulse or quiet handshake around it.
+- The spare table is ``doc/spares/westbury_3_2_1.rst``. The 54 groups sit
+  where release 3.1 put them, and none is used.
+
+With one attribute pipeline, which this release does not build, a group
+takes max(12, 2C + 2) clocks, and a ``KILLED_PIXELS`` count comes 76 to
+87 clocks after acceptance at C = 1 on an idle block, as with two.
+
+Figures come from layout run x2 and its sign-off run s5
+(``runs/repair_3_2_1.rst``), with release 3.1's tile (run p1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.2
+     - release 3.2.1
+   * - setup and hold at 800 ps, top (sign-off)
+     - +44.5, +7.1 ps
+     - +46.3, +6.6 ps
+   * - flat timing with eight tiles: SS setup and hold, FF hold
+     - +12.3, +6.4, +1.4 ps
+     - +12.3, +5.3, +1.9 ps
+   * - chain setup at SS, chain hold at FF
+     - +398.3, +75.5 ps
+     - +391.8, +70.2 ps
+   * - insertion and skew across the hierarchy at SS
+     - 337.4, 61.3 ps
+     - 333.3, 55.8 ps
+   * - setup reserve at SS: feeder, queue and output control, register
+       port
+     - 109.2, 73.5, 44.5 ps
+     - 75.3, 46.1, 53.0 ps
+   * - settling at SS: ``u_req_sync``, ``u_ack_sync``
+     - 626.7, 4,764.4 ps
+     - 618.1, 4,805.6 ps
+   * - static IR drop, power at TT on the workload
+     - 0.993%, 151.7 mW
+     - 0.990%, 151.4 mW
+
+Every control class of the top keeps the 45 ps reserve, because the
+timing ECO of release 3.2.1 repairs setup to a 45 ps margin at the
+router's timing. The one-gate fix costs of `Release 3.1`_ (one NAND2 of
+the nearest group, 20 to 40 ps) were not measured again on this layout.
 
 Release 3.2
 -----------
@@ -798,7 +861,9 @@ Counter writes and counts):
      - the written value plus 1
 
 A driver that clears a counter while traffic runs therefore loses no
-event with release 1.1. Both revisions wrap at 2^32. Nothing else of
+event with release 1.1, unless ``cfg_rst_n`` meets the write and it is
+made twice, which overwrites the counts between its two accesses. Both
+revisions wrap at 2^32. Nothing else of
 the register map, the handshake or the resets changes, and the ports,
 pins, outline, power grid and clock tree of the top are those of release
 1.0.
@@ -1101,9 +1166,11 @@ running. Either may be asserted alone, at any time.
      - one ``clk`` cycle (one low sample)
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - the ``cfg_clk`` side of the handshake. ``reg_ack`` falls and
-       ``reg_req`` is ignored while it is low.
-     - registers, traffic and the whole ``clk`` domain
+     - the ``cfg_clk`` side of the handshake: the registered request,
+       ``reg_ack`` and, from release 3.2.1, both stages of the acknowledge
+       synchronizer. ``reg_ack`` falls and ``reg_req`` is ignored while it
+       is low.
+     - ``reg_rdata``, the registers, traffic and the whole ``clk`` domain
      - one ``cfg_clk`` cycle
 
 From the first edge that samples ``rst_n`` low, ``setup_ready``,
@@ -1149,10 +1216,25 @@ clock. ``doc/interface.rst`` guarantees the looser bound of 12 clocks.
 
 At power-up, assert both resets with both clocks running. In
 ``reg_port.v``, ``cfg_rst_n`` is the only reset of the request and
-acknowledge registers on the ``cfg_clk`` side, and the acknowledge flag
-on the ``clk`` side settles only once that request is known. A request
-held high through ``cfg_rst_n`` is served again after it as a new access,
-so a held write is made once or twice with the same data.
+acknowledge registers on the ``cfg_clk`` side and of the acknowledge
+synchronizer, and the acknowledge flag on the ``clk`` side follows the
+request. The flag falls within four ``clk`` cycles of the request, so at
+the specified clocks it is 0 by the first ``cfg_clk`` edge after the
+reset, and no acknowledge sent before the reset reaches a request
+sampled after it. A request held high through ``cfg_rst_n`` is served
+again after it as a new access, so a held write is made once or twice
+with the same data.
+
+Releases 3.2 and earlier have no reset on the acknowledge synchronizer.
+There, a ``cfg_rst_n`` pulse of one cycle whose low sample falls on the
+first or second ``cfg_clk`` edge after a request was registered leaves
+that access's acknowledge in the synchronizer, where it answers the next
+request: ``reg_ack`` rises one cycle after that request, falls and rises
+again while ``reg_req`` is low, and the read that follows is taken as
+acknowledged at once with the data of the access before it. A pulse of two cycles there delays the next access by
+one ``cfg_clk`` cycle, so it is made 5 or 6 ``clk`` edges after its
+access edge. To avoid both, hold ``cfg_rst_n`` low for three cycles or
+more, or assert it only while ``reg_req`` and ``reg_ack`` are 0.
 
 Pins
 ----

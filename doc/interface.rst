@@ -357,16 +357,19 @@ output buffer holds 128 rows. A group is issued into the tile array only
 when the output buffer has room for all its C rows, so the tiles never
 stall. With ``attr_ready`` held high and groups and setup writes
 available, one group leaves every max(12, C + 3) clocks with the built
-configuration of two attribute pipelines per tile (max(12, 2C + 3) with
-one). At C = 13 that is 8 pixels every 16 clocks, 500 pixels per
-thousand clocks.
+configuration of two attribute pipelines per tile, and every
+max(12, 2C + 2) clocks with one, within the required max(12, 2C + 3).
+At C = 13 that is 8 pixels every 16 clocks, 500 pixels per thousand
+clocks. This needs two groups or more per triangle; a triangle of one
+group also waits for its C + 3 setup writes.
 
 Register map
 ------------
 
 Registers live in the ``clk`` domain. Addresses are byte addresses. The
 last column gives the release in which an address last changed. Releases
-2.0, 3.0 and 3.1 leave the map as release 1.1 has it.
+2.0, 3.0 and 3.1 leave the map as release 1.1 has it, and release 3.2.1
+leaves it as release 3.2 has it.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +423,8 @@ A read of any other address returns 0 and a write to it has no effect.
 Both are acknowledged. A write to ``STATUS`` or ``REVISION`` is
 acknowledged in the same way and changes no register, so ``REVISION``
 keeps 0x00000032. Software can tell release 3.2 from earlier releases by
-the value at 0x10. With ``FEED_ENABLE`` at 0, groups already issued
+the value at 0x10. Release 3.2.1 reads 0x00000032 as well, because the
+value gives the major and minor release only. With ``FEED_ENABLE`` at 0, groups already issued
 finish and drain, and queued groups wait; setup writes to their slots
 wait too.
 
@@ -432,6 +436,9 @@ is the third rising edge of ``clk`` after the rising edge of ``cfg_clk``
 that first samples ``reg_req`` high (with ``reg_ack`` low), counting
 only ``clk`` edges strictly later than that ``cfg_clk`` edge. A read
 returns the value that the register held just before the access edge.
+``STATUS`` gives the state after the ``clk`` edge before the access
+edge, so a setup write accepted at that edge is staged and a row offered
+in that clock is at the port.
 
 A counter counts at one rising edge of ``clk`` for each event:
 
@@ -442,8 +449,8 @@ A counter counts at one rising edge of ``clk`` for each event:
   component 0 row arrives at the output buffer from the tiles. The
   feeder issues groups on a 12-clock cycle, so for a group accepted by
   an idle block the count lies a varying number of clocks after its
-  acceptance (76 to 87 at C = 1), depending on where in that cycle the
-  group is accepted. Groups
+  acceptance (76 to 87 at C = 1, with one attribute pipeline or two),
+  depending on where in that cycle the group is accepted. Groups
   accepted at the same point of the cycle are counted a fixed number of
   clocks after acceptance, which reads at successive access edges can
   locate.
@@ -477,7 +484,9 @@ raise ``reg_req`` again before ``reg_ack`` is 0. After a read,
 next access acknowledges. The access itself is made in the ``clk``
 domain. ``reg_ack`` rises between 4 and 12 ``cfg_clk`` cycles after
 ``reg_req`` with both clocks running, and falls between 3 and 8 cycles
-after ``reg_req`` falls.
+after ``reg_req`` falls. Cycles are rising edges of ``cfg_clk``, the one
+that first samples the change of ``reg_req`` counted as the first.
+``cfg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both 0.
 
 Resets
 ------
@@ -507,17 +516,20 @@ coefficient rows themselves are kept.
 * ``rst_n`` does not reset the handshake. An access that was
   acknowledged stays acknowledged until ``reg_req`` falls. A request
   raised while ``rst_n`` is low, or not yet served when it fell, is made
-  and acknowledged after the internal reset ends, on the reset values of
-  the registers.
+  at the fifth rising edge of ``clk`` after the one that first samples
+  ``rst_n`` high, or at its own access edge if that is later, on the
+  reset values of the registers, and then acknowledged.
 
 ``cfg_rst_n``
 ~~~~~~~~~~~~~
 
 ``cfg_rst_n`` resets only the ``cfg_clk`` side of the handshake:
 ``reg_ack`` falls and stays 0 while ``cfg_rst_n`` is low, and
-``reg_req`` is ignored. Registers, traffic and the ``clk`` domain are not
-affected. An access whose request was registered before ``cfg_rst_n``
-fell may or may not be made. If the master keeps ``reg_req`` high
+``reg_req`` is ignored. ``reg_rdata`` keeps its value. Registers,
+traffic and the ``clk`` domain are not affected. An access whose request
+was registered before ``cfg_rst_n`` fell may or may not be made, and
+its acknowledge is never given, so every acknowledge after the reset
+answers a request sampled after the reset. If the master keeps ``reg_req`` high
 through the reset, the request is served again after the reset as a new
 access and acknowledged, so a held write is made once or twice with the
 same data and a held read returns the register's value at the second
@@ -605,4 +617,7 @@ plane in three consecutive clocks, then its C component rows, the first
 of them at least D = 41 clocks after edge plane 0 (see the plan). The
 tile gives the result of a component row that it registered in clock t
 on ``result_*`` in clock t + 11, one result per component row, in order.
-Its outputs are defined only for row streams that keep these rules.
+A tile built with one attribute pipeline also needs a clock without a
+component row after each one, and none five clocks after one, because
+the row's second FMA takes the pipeline then. Its outputs are defined
+only for row streams that keep these rules.

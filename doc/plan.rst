@@ -147,14 +147,18 @@ C = 0 is removed from the queue in clock 0 without any read.
 The credit counter starts at 128, is debited by C when a group issues
 and gets one back for each row taken at the attribute port.
 
-Component rows fill every other clock. In each clock that carries no
+Component rows fill the other clocks. In each clock that carries no
 plane row, the feeder reads the next component row of the oldest issued
 group that has rows left, provided that its edge plane 0 was read at
-least D = 41 clocks earlier. With one attribute pipeline, components are
-read only in even clocks of the frame, so that a component's second FMA
-never meets the first FMA of the next. A sustained stream of groups thus
-takes max(12, C + 3) clocks each, or about max(12, 2C + 3) with one
-pipeline.
+least D = 41 clocks earlier. With one attribute pipeline, a component
+row's second FMA takes the pipeline ``FMA_STAGES`` (5) clocks after the
+row, so the feeder never reads component rows in two consecutive clocks.
+The first row after a gap falls in an odd clock of the frame (clock 3
+after the planes, clock 5 when a group turns eligible), so any two rows
+lie an even number of clocks apart and none meets a second FMA. A
+sustained stream of groups takes max(12, C + 3) clocks each with two
+pipelines and max(12, 2C + 2) with one, inside the required
+max(12, 2C + 3).
 
 Chain
 ~~~~~
@@ -303,9 +307,9 @@ second FMA through a second read pointer, which frees the entry five
 clocks after the last component row. The result is registered at the
 south edge and appears on ``result_*`` in clock t + 11. With two
 pipelines the first FMA runs on pipeline 0 and the second on pipeline 1.
-With one, the second issues on the same pipeline five clocks later, an
-odd offset, while first FMAs issue two or more clocks apart on even
-offsets, so a group takes 30 clocks at C = 13.
+With one, the second issues on the same pipeline five clocks later, in a
+clock that the feeder keeps free of component rows, so a group takes 28
+clocks at C = 13.
 
 Deskew and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,9 +339,16 @@ them when the synchronized request rises. The access is made in the
 ``clk`` domain, where all registers live, and sets an acknowledge flag
 that falls when the synchronized request falls. That flag returns
 through a two-flop synchronizer to ``cfg_clk``, and ``reg_rdata`` is
-registered on ``cfg_clk`` when it rises. ``cfg_rst_n`` resets only the
-``cfg_clk`` side. ``rst_n`` blocks the access but never clears the
-acknowledge flag, which needs no reset because it follows the request.
+registered on ``cfg_clk`` when it rises while the request is up.
+``cfg_rst_n`` resets only the ``cfg_clk`` side: the registered request,
+``reg_ack`` and both stages of the acknowledge synchronizer
+(``sync_2ff_clear``). The flag falls within four ``clk`` cycles of the
+request, before the first ``cfg_clk`` edge after the reset samples it,
+so an acknowledge sent before the reset never answers a later request,
+and a request sampled at that edge is made at its own access edge.
+``rst_n`` blocks the access but never clears the acknowledge flag, which
+needs no reset because it follows the request, and it leaves the request
+synchronizer alone, so a request held through it is made afterwards.
 
 Reset
 -----
@@ -975,6 +986,35 @@ added, removed, moved or resized, and the fill stays. Sign-off's
 ``[frozen]`` holds the release to that, with the outline, ports, pins,
 pin order, base layers and clock tree kept, every routing and cut layer
 of the kit compared, and the 28 nets excepted by name.
+
+Release 3.2.1
+-------------
+
+Release 3.2.1 is release 3.2's function with two changes to the RTL, laid
+out again as a drop-in for release 3.2. Its level is ``westbury_3_2``
+with release 3.2's locked limits, and its tile is release 3.1's, view for
+view. ``REVISION`` reads 0x00000032, because it holds the major and minor
+release only.
+
+- ``cfg_rst_n`` clears the register port's acknowledge synchronizer
+  (`Register port`_).
+- With one attribute pipeline, the feeder spaces component rows by the
+  pipeline's own rule (`Feeder`_). The change is a generate branch that
+  the built configuration of two pipelines does not elaborate, and the
+  top synthesized with and without it gives the same netlist file
+  (``make check-feeder-3.2``).
+
+The sources are release 3.2's patched copy with
+``eco/westbury_3_2_1/rtl.patch`` and ``bench.patch`` applied by make.
+The top is laid out from synthesis with release 3.1's flow, spares
+included, on release 3.1's tile. Its timing ECO repairs setup at SS to a
+margin of 45 ps at the router's own timing (``eco_setup_margin``), which
+reads below sign-off's, so that the control paths keep the reserve that
+lets a spare cell mend them in metal. Sign-off's ``[frozen]`` holds the
+ports, pins, pin order and outline to release 3.1's routed top, which
+release 3.2 kept. Release 3.2's metal change (``flow/metal_eco.tcl``,
+``eco/westbury_3_2/changes.tsv`` and ``eco/westbury_3_2/metal_change.mk``)
+stays in the tree outside the build.
 
 Size
 ----

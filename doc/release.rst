@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 3.2.1
+-------------
+
+Release 3.2.1 is release 3.2's function with two faults of its RTL
+mended, laid out again as a drop-in for release 3.2 (``doc/plan.rst``,
+section Release 3.2.1; ``runs/repair_3_2_1.rst``):
+
+- ``cfg_rst_n`` clears the register port's acknowledge synchronizer, so
+  a pulse of any length during an access leaves no acknowledge to answer
+  the next request, and a request sampled after the reset is made at its
+  own access edge.
+- With one attribute pipeline (``WESTBURY_ATTR_PIPES`` = 1), a group
+  takes max(12, 2C + 2) clocks, within the required max(12, 2C + 3). The
+  built configuration of two pipelines synthesizes to the same netlist
+  file with and without this change.
+
+``REVISION`` still reads 0x00000032, and the ports, protocol, clocks,
+constraints, outline, pins, pin order and limits are release 3.2's. The
+tile is release 3.1's, view for view. The top is a new layout: every cell
+may differ from release 3.2's, and its netlist, GDS, SPEF, Liberty and
+hand-off SDC change, while its LEF and pin list stay the same files
+(``make views-3.2-manifest``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - where
+   * - function
+     - ``eco/westbury_3_2_1/rtl.patch`` and ``bench.patch`` on release
+       3.2's patched sources
+   * - layout, with release 3.1's flow and a 45 ps setup margin in the
+       timing ECO
+     - ``release_3_2.mk``, ``flow/settings/westbury_3_2.tcl``,
+       ``flow/eco_3_0.tcl``
+   * - sign-off configuration, with release 3.2's locked limits
+     - ``signoff/westbury_3_2.toml`` and its ``.limits.toml``
+   * - records
+     - ``runs/repair_3_2_1.rst``, ``runs/release.rst``
+
+Figures of release 3.2.1 come from layout run x2 and sign-off run s5
+(commit ``9b534cb``'s sources, ``runs/repair_3_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.2
+     - release 3.2.1
+   * - setup at SS and hold, top
+     - slack >= 0
+     - +44.5, +7.1 ps
+     - +46.3, +6.6 ps
+   * - flat timing with eight tiles, SS setup and hold, FF hold
+     - slack >= 0
+     - +12.3, +6.4, +1.4 ps
+     - +12.3, +5.3, +1.9 ps
+   * - clock insertion and skew across the hierarchy, SS
+     - 595 ps, 100 ps
+     - 337.4, 61.3 ps
+     - 333.3, 55.8 ps
+   * - control classes' setup reserve at SS: feeder, queue and output
+       control, register port
+     - 45 ps planned
+     - 109.2, 73.5, 44.5 ps
+     - 75.3, 46.1, 53.0 ps
+   * - routed top equal to the RTL
+     - proof, no open point
+     - equivalent, whole netlist
+     - equivalent, whole netlist (2,426 points)
+   * - line and branch coverage, mutants of the top
+     - 90%, 85%
+     - 100%, 100%, 28 of 30
+     - 100% of 682, 100% of 307, 28 of 30
+   * - static IR drop, power at TT, top
+     - 2.5%
+     - 0.993%, 151.7 mW
+     - 0.990%, 151.4 mW
+   * - SLVT share and hold-buffer share of the top
+     - 28%, 8%
+     - 7.9%, 2.15%
+     - 6.9%, 2.21%
+
+``make signoff`` builds release 3.0's routed tile and top, release 3.1's
+tile and top on them, and then release 3.2.1's top on release 3.1's
+tile. It signs off release 3.1's tile and release 3.2.1's top with the
+release bars, proves the routed netlists (``make equiv-final``), runs the
+project's checks with the spare comparison, the feeder's netlist
+comparison, the bench in both configurations and the timing reports
+(``make checks-3.2``), and compares the views with release 3.2's. Release
+3.2's metal-only change is not part of the build any more: its script,
+change list and make rules (``flow/metal_eco.tcl``,
+``eco/westbury_3_2/changes.tsv``, ``eco/westbury_3_2/metal_change.mk``)
+stay in the tree and run as ``make signoff`` at commit ``b843f40``.
+Releases 3.1, 3.0, 2.0, 1.1 and 1.0 build as before with ``make
+signoff-3.1`` and the others. The one flow script shared with them that
+changed, ``flow/eco_3_0.tcl``, repairs setup to 0 ps as before where a
+level sets no margin, and release 3.1's tile ECO gave the same database
+after the change.
+
+Known faults of releases 1.0 to 3.2
+-----------------------------------
+
+These releases have no reset on the register port's acknowledge
+synchronizer. A ``cfg_rst_n`` pulse of one cycle whose low sample falls
+on the first or second ``cfg_clk`` edge after a request was registered
+leaves that access's acknowledge in the synchronizer, where it answers
+the next request with the wrong data, and a pulse of two cycles delays
+the next access by one ``cfg_clk`` cycle (``doc/integration.rst``,
+Resets). Their sign-off configurations keep the crossing reason that
+``reg_rdata`` loads only on the synchronized acknowledge, which fails
+after such a pulse, and say so beside it. With one attribute pipeline,
+which none of them builds, they give a group every 2C + 4 clocks from
+C = 5 on.
+
 Release 3.2
 -----------
 

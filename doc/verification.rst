@@ -58,7 +58,8 @@ seconds in Verilator once built.
      - reset values, unmapped addresses, counter wrap, ``FEED_ENABLE``,
        ``rst_n`` mid-handshake for a read and a write (R7),
        ``cfg_rst_n`` mid-handshake, an access in the first cycle after
-       each reset, handshake timing bounds
+       each reset, handshake timing bounds; from release 3.2.1 also the
+       ``cfg_reset`` sweep (`Release 3.2.1`_)
    * - ``minimum``
      - minimum
      - groups every 12 clocks exactly (R13)
@@ -97,7 +98,16 @@ Project tests outside sign-off
        result per clock
    * - one-pipeline build
      - ``make test-one-pipe``
-     - the bench built with ``WESTBURY_ATTR_PIPES`` = 1 (R12)
+     - the bench built with ``WESTBURY_ATTR_PIPES`` = 1 (R12), on
+       release 1.0's RTL
+   * - both configurations, release 3.2.1
+     - ``make test-pipes-3.2``
+     - ``intervals`` with one and two pipelines, and the one-pipeline
+       ``workload``, ``mixed``, ``sizes`` and ``minimum`` runs
+   * - two-pipeline netlist
+     - ``make check-feeder-3.2``
+     - the top synthesized with release 3.2's feeder and with release
+       3.2.1's gives the same netlist file
 
 Assertions in the RTL check that a row reaches tile 7's west register 17
 clocks after its SRAM read (the limit is 19), that two divide operations
@@ -561,3 +571,54 @@ in about 20 s. Release 3.1's whole routed top, tried again with its hints
 in a scratch folder, also proved in about 20 s, where the attempt of
 release 3.1 had stayed undecided; ``equiv-3.1`` is left as it was, with
 the spares cut out of its copy.
+
+Release 3.2.1
+-------------
+
+Release 3.2.1 applies ``eco/westbury_3_2_1/rtl.patch`` and
+``bench.patch`` on top of release 3.2's patches. The bench gains two
+tests, each making its own traffic:
+
+- ``cfg_reset``, which the ``regs`` run also runs after a reset of its
+  own, so that sign-off runs it within its 12 runs. R is the ``cfg_clk``
+  edge that registers a request, and an undisturbed access acknowledges
+  at R + 3. ``cfg_rst_n`` pulses of one and of two cycles have their
+  first low sample at R, R + 1, R + 2, R + 3 and R + 4 (where ``reg_ack``
+  is already 1), for a read and for a write of ``GROUPS``, with the
+  request held through the reset, dropped and raised again as
+  ``cfg_rst_n`` rises, or dropped and raised one cycle later. Each case
+  then reads ``CONTROL`` and ``GROUPS``. The 60 cases run at four phases
+  of ``cfg_clk`` against ``clk`` (R 0.087 to 0.687 ns before a ``clk``
+  edge), 240 in all. Every acknowledge must rise 4 to 12 cycles after its
+  own request and fall 3 to 8 cycles after the drop, and ``reg_ack`` must
+  stay 0 through the reset and any gap after it. With ``attr_ready``
+  opened around the due access edge, ``GROUPS`` counts at every one of
+  the six ``clk`` edges around it, so each read must return the count
+  just before its due access edge and each write of W must end as W plus
+  the counts from that edge on.
+- ``intervals``, for every C from 1 to 29: the slot's setup, 68 groups
+  back to back with ``attr_ready`` high, and the mean interval over
+  groups 20 to 56, which must not exceed max(12, C + 3) with two
+  pipelines or max(12, 2C + 3) with one, with no slack. The window spans
+  three repeats of the frame pattern, so its mean is the interval
+  exactly. It runs in ``make test-pipes-3.2`` with both configurations,
+  beside the one-pipeline ``workload``, ``mixed``, ``sizes`` and
+  ``minimum`` runs.
+
+On release 3.2's sources ``cfg_reset`` fails 160 of its 240 cases (early
+acknowledges, and reads and writes made 6 to 12 or more clocks after
+their due edge), and ``intervals`` with one pipeline fails for every C
+from 5 to 29 (14.00 clocks at C = 5 against 13). On release 3.2.1's
+sources both pass. The measured intervals are 12 clocks up to C = 5 and
+2C + 2 from C = 6 with one pipeline, and 12 up to C = 9 and C + 3 from
+C = 10 with two. Every other bench run passes with both configurations.
+
+On the patched sources sign-off's ``design``, ``bench`` (16 items),
+``coverage`` (100% of 682 lines and 307 branches) and ``mutants`` (28 of
+30, 19 of 20 in control logic) pass, with the survivors above. The draw
+did not reach the new logic, and the one-pipeline branch is not built
+with two pipelines, so it was mutated by hand in scratch copies: the
+synchronizer with only its first stage cleared, or only its second, each
+fails ``cfg_reset``; the clear removed is release 3.2's register port;
+and a feeder that spaces no component rows trips the attribute engine's
+assertion that a first and a second FMA never share a clock.

@@ -527,6 +527,56 @@ margin, and w10 is a trial that was not kept. All use 8 threads.
      - 0
      - 3166
      - ``revision_3_2.rst``
+   * - x1
+     - top, release 3.2.1
+     - GDS and views (4 threads), not kept
+     - +14.4 (router)
+     - 0
+     - +8.6 (router)
+     - 0
+     - 0
+     - not recorded
+     - ``repair_3_2_1.rst``
+   * - x2
+     - top, release 3.2.1
+     - GDS and views (4 threads), with a 45 ps setup margin in the timing ECO
+     - +41.8 (router)
+     - 0
+     - +8.6 (router)
+     - 0
+     - 0
+     - 3161
+     - ``repair_3_2_1.rst``
+   * - s3
+     - top, release 3.2.1 (x2)
+     - whole sign-off, FAIL (bench of 13 runs, ``record``)
+     - +46.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3161
+     - ``repair_3_2_1.rst``
+   * - s4
+     - top, release 3.2.1 (x2)
+     - whole sign-off with ``--record``, PASS
+     - +46.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3161
+     - ``repair_3_2_1.rst``
+   * - s5
+     - top, release 3.2.1 (x2), sources of ``9b534cb``
+     - whole sign-off with ``--release``, PASS
+     - +46.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3161
+     - ``repair_3_2_1.rst``
 
 DRC counts the router's markers after detailed routing. The whole
 sign-off runs of the tile also found no marker in the KLayout deck. Run
@@ -553,6 +603,13 @@ threads, and s1 and s2 are its whole sign-off runs on 8 threads, s2 with
 ``--record`` (``revision_3_2.rst``). Its overflow is that of the global
 routing of the 28 changed nets, with every other net held as special
 wiring.
+
+Runs x1 and x2 lay out release 3.2.1's top from synthesis with release
+3.1's flow on release 3.1's tile, on 4 threads, x1 with the sources
+committed in ``566b6c7`` and x2 with the timing ECO's 45 ps setup margin
+as well (``1179d83``). s3 to s5 are whole sign-off runs of x2 on 10
+threads: s3 before the bench patch, s4 with ``--record``, and s5 with
+``--release`` on the sources of ``9b534cb`` (``repair_3_2_1.rst``).
 
 Runs e1 to e3 are release 1.1's functional ECO on r2's top
 (``eco_1_1.rst``). The ECO routes only the touched nets incrementally

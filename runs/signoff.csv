@@ -70,19 +70,19 @@ westbury_3_1,synth_cells,12735
 westbury_3_1,timed_endpoints,31023
 westbury_3_1,wire_length_um,194999
 westbury_3_2,bench_pixels_per_kclock,500
-westbury_3_2,cell_area_um2,3165.78
+westbury_3_2,cell_area_um2,3160.87
 westbury_3_2,core_area_um2,23394.8
 westbury_3_2,die_area_um2,69107
 westbury_3_2,excepted_endpoints,11314
 westbury_3_2,exceptions,5
-westbury_3_2,hold_slack_ns,0.007089
+westbury_3_2,hold_slack_ns,0.006627
 westbury_3_2,max_delays_ns,5.8
 westbury_3_2,period_ns,0.8
-westbury_3_2,power_mw,151.672
-westbury_3_2,setup_slack_ns,0.044478
-westbury_3_2,synth_cells,12725
+westbury_3_2,power_mw,151.371
+westbury_3_2,setup_slack_ns,0.046349
+westbury_3_2,synth_cells,12748
 westbury_3_2,timed_endpoints,31023
-westbury_3_2,wire_length_um,195155
+westbury_3_2,wire_length_um,190926
 westbury_tile,bench_pixels_per_kclock,500
 westbury_tile,cell_area_um2,3021.24
 westbury_tile,core_area_um2,5044.1

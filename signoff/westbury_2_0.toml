@@ -39,6 +39,9 @@ from = ["u_regs.cfg_addr", "u_regs.cfg_write", "u_regs.cfg_wdata"]
 to = ["u_regs.control_feed", "u_regs.groups", "u_regs.killed_pixels", "u_regs.read_data"]
 reason = "the access fields are held from the request until the acknowledge, and the clk side uses them only once the synchronized request has risen"
 
+# This release's acknowledge synchronizer has no reset, so the reason below fails after a cfg_rst_n pulse during an
+# access: the cut access's acknowledge can stay in the synchronizer, and reg_rdata then loads on it as the answer to
+# the next request (doc/release.rst, Known faults of releases 1.0 to 3.2). Release 3.2.1 mends it.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
