@@ -102,6 +102,14 @@ changed, ``flow/eco_3_0.tcl``, repairs setup to 0 ps as before where a
 level sets no margin, and release 3.1's tile ECO gave the same database
 after the change.
 
+The release run (r21, ``runs/release.rst``) is ``make signoff
+THREADS=4`` on a fresh clone of commit ``a916ffb``. It gave SIGNOFF PASS
+with the release bars for ``westbury_tile_3_1`` (29 checks, record 15 of
+15) and ``westbury_3_2`` (31 checks, record 16 of 16), the three proof
+verdicts as expected, every project check and the views against release
+3.2's, in 52 min 16 s beside CI. Its top's views equal run x2's, and the
+tile's equal release run r12's.
+
 Known faults of releases 1.0 to 3.2
 -----------------------------------
 

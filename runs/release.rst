@@ -1,9 +1,10 @@
-Release runs (r1 to r19)
+Release runs (r1 to r21)
 ========================
 
 Runs r1 and r2 are release 1.0's, r3 is release 1.1's, r4 and r5 are
 release 2.0's, r8 is release 3.0's, r12 release 3.1's and r15, r17 and
-r18 release 3.2's (see the sections at the end). Runs r6 and r7 rebuild
+r18 release 3.2's, and r20 and r21 release 3.2.1's (see the sections at
+the end). Runs r6 and r7 rebuild
 releases 1.1 and 1.0 from release 2.0's sources, r9 to r11 rebuild
 releases 2.0, 1.1 and 1.0 from release 3.0's, r13 and r14 rebuild
 release 3.0 from release 3.1's, and r16 and r19 rebuild release 3.1 from
@@ -689,3 +690,63 @@ seven sign-off runs of steps 3 and 6 passed ``lock``)::
 
 A CI run on a fresh clone of ``3f8e284`` beside r17, with two sign-off
 jobs in step 3 in place of the default three, took 25 min 34 s.
+
+Release 3.2.1 (r20, r21)
+------------------------
+
+First attempt (r20, commit ``3bd6a32``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4`` on a fresh clone was stopped while it built
+release 3.0's layouts, together with a CI run beside it: the clone lacked
+the sign-off record of run s4, which the working tree held and
+``a916ffb`` committed, so the top's ``record`` check would have failed on
+release 3.2's wire length.
+
+Second attempt (r21, commit ``a916ffb``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a fresh clone, beside CI, the run passed every step in 52 min 16 s
+(3,136 s): release 3.0's and 3.1's layouts, release 3.2.1's top, sign-off
+with the release bars, the proofs, the project's checks and the views::
+
+   SIGNOFF PASS westbury_tile_3_1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS westbury_3_2: 31 passed; not applicable: antenna, rebuilt, faults
+   [equiv] westbury_tile_3_1: EQUIVALENT (exit 0), compare points 207 of the RTL ... 0 open, 4 s
+   [equiv] westbury_3_2: EQUIVALENT (exit 0), compare points 2426 of the RTL ... 0 open, 7 s
+   [equiv] release 3.1 against the RTL of release 3.2.1: NOT-EQUIVALENT (exit 1) ...
+   PASS flat timing SS: setup 12.3 ps, hold 5.3 ps, chain setup 391.8 ps, chain hold 165.7 ps, insertion 333.3 ps, skew 55.8 ps, neighbour skew 11.9 ps
+   PASS flat timing FF: setup 200.2 ps, hold 1.9 ps, chain setup 590.2 ps, chain hold 70.2 ps, insertion 199.9 ps, skew 38.1 ps, neighbour skew 8.2 ps
+   PASS spares westbury_3_2: 54 groups, 692 cells
+   [feeder] two-pipeline netlists with and without the feeder's change are the same file
+   PASS hand-off timing: 8 cases within 1.0 ps of sign-off, largest difference 0.001 ps
+   [release 3.2.1] tile views and the top's footprint and pins as release 3.2's; netlist, GDS, Liberty and SPEF changed
+
+Both sign-off runs passed ``record`` (15 of 15 and 16 of 16), and the
+figures equal run s5's. The tile's 16 views equal release run r12's
+digests, and the top's 16 views equal those of the working build's run
+x2, date stamps aside; they are committed as
+``runs/manifests/release_3_2_1_westbury.tsv``. Releases 3.1, 3.0, 2.0,
+1.1 and 1.0 were not run whole again. Of the files that their builds
+read, release 3.2.1 changed ``flow/eco_3_0.tcl`` (a setup margin that
+only release 3.2.1's top sets) and comments of their sign-off
+configurations; r21 rebuilt release 3.0's and 3.1's layouts with the
+changed script, and release 3.1's tile views came out equal to r12's.
+
+CI
+~~
+
+CI on a fresh clone of ``a916ffb`` with an empty ``HOME``, the locked
+limits beside the clone and 4 threads passed 8 of 8 steps in 13 min 56 s
+(ci21, beside r21; every sign-off run of steps 3 and 6 passed
+``lock``)::
+
+   1 model unit tests                                   PASS     10 s
+   2 fma32 testbench                                    PASS      2 s
+   3 sign-off of the sources                            PASS    573 s
+   4 release 3.1's tile flow to the scan stitch and its gate PASS     11 s
+   5 equivalence of release 3.1's stitched tile         PASS     15 s
+   6 early sign-off of release 3.1's levels and release 3.2.1's top PASS    173 s
+   7 floorplan and spare checks of releases 3.1 and 3.2.1 PASS     39 s
+   8 release 3.2.1's feeder netlist and bench with one and two pipelines PASS     10 s
+   total                                                        833 s

@@ -33,3 +33,8 @@ These files are generated and committed as references for later releases.
    Digests of release 3.2's top hand-off views from release run r17,
    written by ``eco/view_digest.py --out``. Release 3.2 has no tile views
    of its own: they are release 3.1's.
+
+``release_3_2_1_westbury.tsv``
+   Digests of release 3.2.1's top hand-off views from release run r21,
+   written by ``eco/view_digest.py --out``. Its tile views are release
+   3.1's.

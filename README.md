@@ -27,9 +27,10 @@ max(12, 2C + 3). `REVISION` still reads 0x00000032. The tile is release
 3.1's, view for view; the top's LEF and pin list are release 3.2's
 files. Figures come from layout run x2 with its sign-off run s5
 (`runs/repair_3_2_1.rst`, sources of commit `9b534cb`, flow of
-`1179d83`), with release 3.1's tile (run p1). Release run r20 (`make
-signoff THREADS=4` on a fresh clone of `3bd6a32`) is recorded in
-`runs/release.rst`.
+`1179d83`), with release 3.1's tile (run p1). Release run r21 (`make
+signoff THREADS=4` on a fresh clone of `a916ffb`, 52 min 16 s) repeated
+every figure, with release 3.1's tile views and views of the top equal,
+date stamps aside, to those of run x2 (`runs/release.rst`).
 
 Closed in release 3.2.1:
 
@@ -116,7 +117,7 @@ of the top differs, it is in parentheses.
 | no unknown control output after reset | | | pass, 415 cycles | `check-xprop` |
 | scan shift through every chain | | 2 chains of 1,588 | 21 chains, pass | `check-scan` |
 | power at TT on the workload | | 11.64 mW | 151.4 mW (151.7, estimate) | sign-off `power` |
-| CI time | about 20 minutes | | see `runs/release.rst` | `.ci/run` |
+| CI time | about 20 minutes | | 13 min 56 s (ci21 on `a916ffb`, 4 threads, beside release run r21) | `.ci/run` |
 
 Building and testing
 --------------------
